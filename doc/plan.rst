@@ -1,0 +1,516 @@
+.. ------------------------------------------------------------------
+.. plan.rst   Depth tracker specification
+.. ------------------------------------------------------------------
+
+======================================
+Carmel-DTP depth tracker specification
+======================================
+
+1. Design
+=========
+
+The depth tracker takes photon events from the TDC array of a 64x64 SPAD
+flash lidar receiver and counts each event into a small histogram that sits
+on its pixel's range gate. Once per sub-frame every pixel's gate is moved
+toward the centroid of its returns, and one 16-bit result per pixel leaves on
+a 64-bit stream. The block is built in IHP SG13G2 at 115 MHz as the top level
+``dtp_top`` and four copies of the hardened quadrant partition ``dtp_quad``.
+It contains 18 two-port 512x32 SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``),
+four in each partition and two in the depth FIFO at the top.
+
+A pixel number is {row[5:0], col[5:0]}, with row 0 at the north. The
+quadrant is q = {row[5], col[5]}: q0 is north-west, q1 north-east, q2
+south-west and q3 south-east, held by the instances ``u_quad0`` to
+``u_quad3``. Inside a quadrant the local pixel number is
+p = {row[4:0], col[4:0]}, the bank is col[0] and the word address is
+{row[4:0], col[4:1]}.
+
+The number of histogram bins per pixel is the package parameter ``BINS``
+(4 to 6). The macro ``DTP_BINS`` sets it at compile time, and 6 is the
+default. Every figure in this document is for six bins unless stated.
+
+2. Sub-frame timeline
+=====================
+
+2.1 Window and gap
+------------------
+
+The block is the sub-frame timing master. A sub-frame is a window of
+``SF_ACCUM`` core cycles, in which events are counted, followed by a gap of
+``SF_GAP`` core cycles, in which the laser is off and every running
+quadrant is swept. The window is shown on the registered output
+``tdc_window``, which the TDC array and the laser controller follow. The
+timeline is set by the active configuration alone and never waits for the
+link, the registers or the TDC array.
+
+The lengths that the sequencer uses are given in the following table.
+
+============  =========================  ====================
+Interval      Length (core cycles)       Note
+============  =========================  ====================
+Window        max(SF_ACCUM, 16)          tdc_window high
+Gap           max(SF_GAP, 1100)          tdc_window low
+Drain         32                         gap cycles 0 to 31
+Init pass     544                        after a core reset
+============  =========================  ====================
+
+The sweep is the sub-frame boundary, and it is the only time at which a gate
+moves. An event is judged by the cycle in which it was at the port: it
+belongs to the window when ``tdc_window`` was high in that cycle. The input
+register takes the current value of the ``tdc_window`` register together
+with the four lanes.
+
+Sub-frames are numbered from 1 after a core reset. The number increments at
+every window start and wraps at 16 bits. ``SUBFRAME`` reads the number of the
+current window, or of the last window during a gap.
+
+2.2 Gap sequence
+----------------
+
+The gap begins with the drain. Gap cycle 0 is the first cycle in which
+``tdc_window`` is low. Events that were accepted in the window can still be
+in the input pipeline, the bank queues and the bank pipelines for up to 25
+cycles, so the sweep starts at gap cycle 32. The sequencer drives the
+partition ports ``seq_gap`` in gap cycle 0 and ``seq_sweep`` in gap cycle
+32, each for one cycle. Both reach the partition two cycles later through
+the boundary registers.
+
+The sweep of a quadrant reads all 1,024 pixel words and writes them back,
+one per cycle, and ends with the last write-back. The sweep length is counted
+inside the partition from ``seq_gap`` to the last write-back and must not
+exceed 1,100 cycles. It is 1,024 cycles of reads plus the drain and the
+tracker latency (section 4.5), and it is shown per quadrant in
+``SWEEP_LEN``.
+
+2.3 Start after reset
+---------------------
+
+After a core reset the sequencer drives ``seq_init`` for one cycle, and every
+partition writes its 1,024 pixel words with the initial word (bins zero,
+gate 0, state acquire with a miss count of 0). The init pass lasts 544 cycles,
+with ``tdc_window`` low. The first window starts when the init pass has ended
+and the committed configuration has been reloaded from the register file
+(section 6.3). No event is accepted and none is counted before the first
+window.
+
+3. Event path
+=============
+
+3.1 Input
+---------
+
+Each core cycle up to four events arrive on the lanes of the TDC port. Lane
+k is valid when ``tdc_valid[k]`` is high and carries the pixel
+``tdc_pixel[12k+11:12k]`` and the timestamp ``tdc_time[12k+11:12k]``.
+``dtp_event_in`` registers the lanes and the window flag at the north edge
+and carries them down the spine in two more register stages.
+
+3.2 Bank queues
+---------------
+
+``dtp_distributor`` sorts every event by quadrant and bank into one of eight
+bank queues, queue 2q+b for quadrant q and bank b. A queue holds 16 entries
+of {word address[8:0], time[11:0]}. It is built as four single-write banks of
+four entries, and the k-th event for a queue in one cycle goes to bank
+(write pointer + k) mod 4. A queue is read once per cycle while it is not
+empty, and its event goes to the partition port ``evt0_`` (bank 0) or
+``evt1_`` (bank 1) of its quadrant.
+
+Each lane is judged in lane order, 0 first. The first rule that applies
+decides its fate, and the decision is made in the cycle in which the event is
+written to its queue.
+
+====  =====================================================  ===============
+Rule  Condition                                              Counted in
+====  =====================================================  ===============
+1     the window flag taken with the event is low (gap)      LOST_GAP
+2     its quadrant is stopped for this window                LOST_STOP
+3     its queue has no free entry left for it                LOST_FULL
+4     otherwise the event is accepted                        EVENTS
+====  =====================================================  ===============
+
+The free entries of a queue are counted at the start of the cycle, as 16
+less the occupancy, so an entry that is read in the same cycle is not free
+until the next one. With n events for one queue in a cycle and F free
+entries, the first min(n, F) in lane order are accepted and the others are
+lost. The occupancy after the cycle is the occupancy before, plus the
+accepted events, less one when the queue was not empty. A queue therefore
+drains within 16 cycles.
+
+With four events per cycle spread uniformly over the pixels, each queue
+receives half an event per cycle on average against one read, so the queues
+sustain four events per cycle. A hot bank that receives more than one event
+per cycle fills its queue and loses the excess as LOST_FULL.
+
+3.3 Counters
+------------
+
+Each quadrant has the counters ``EVENTS``, ``LOST_GAP``, ``LOST_STOP``,
+``LOST_FULL`` and ``LOST_SAT``. They are 32 bits wide, saturate at
+0xFFFFFFFF, count up to four events in one cycle and are cleared only by a
+core reset. ``LOST_SAT`` counts events that found their bin at 255 in the
+bank (section 4.3).
+
+4. Quadrant partition
+=====================
+
+4.1 Pixel word
+--------------
+
+Each partition holds two bin-update banks (``dtp_bank``, bank 0 for even
+columns, bank 1 for odd), one gate-tracker lane (``dtp_tracker`` with the
+pipelined divider ``dtp_divider``) and the quadrant control
+(``dtp_quad_ctrl``). A bank's 512 pixel words are 64 bits wide over two
+SRAMs, laid out as follows.
+
+======  ===========================================  ===========
+Bits    Field                                        SRAM
+======  ===========================================  ===========
+47:0    bins 0 to 5, bin i in bits 8i+7:8i            low (31:0),
+                                                     high (47:32)
+59:48   gate, the start of the bin window (TDC       high
+        counts)
+62:60   miss count                                   high
+63      mode (0 acquire, 1 track)                    high
+======  ===========================================  ===========
+
+Bins are 8 bits wide and saturate at 255. Bins at and above ``BINS`` are
+written as zero.
+
+4.2 Bin of an event
+-------------------
+
+An event with timestamp t falls into bin
+i = ((t - gate) mod 4096) >> ``BIN_SHIFT``. An event with i >= ``BINS``
+lies outside the window. It leaves the word unchanged and is not a loss.
+An event that finds bin i at 255 leaves the word unchanged and is counted in
+``LOST_SAT``. Every other event adds one to bin i.
+
+4.3 Bank pipeline
+-----------------
+
+The bank takes one event per cycle and never stalls. Port A of each SRAM
+reads and port B writes. Event n passes the following stages, each on one
+core_clk edge.
+
+=====  ====  ==========================================================
+Stage  Edge  Action
+=====  ====  ==========================================================
+E0     1     partition input register (the boundary register)
+E1     2     SRAM read address taken on port A
+E2     3     read-data register, placed at the SRAM data pins
+E3     4     forward-compare-and-increment into the write register
+E4     5     SRAM write on port B, count written
+=====  ====  ==========================================================
+
+The read of event n misses the writes of events n-1, n-2 and n-3. The write
+of n-3 lands on the edge of the read of n. E3 therefore takes the newest of
+the words of n-1, n-2 and n-3 whose address equals that of n, and the read
+word only when none does. The address compares are made in E2 and
+registered, so E3 starts from registered select lines. A read whose address
+equals the write on the same edge is not issued, so no SRAM entry is ever
+read and written in one cycle. The increment needs only the gate of the
+word, which no event changes, so the bin index is computed in parallel with
+the selection of the bins.
+
+When an event increments a bin at 255, the bank pulses ``stat_sat[b]`` for
+one cycle and the top counts the event in ``LOST_SAT``. An event outside the
+window writes its word back unchanged.
+
+4.4 Sweep
+---------
+
+During a sweep the tracker lane owns both ports of both banks. It reads one
+pixel per cycle in local pixel order p = 0 to 1,023, which alternates the
+banks, and writes each word back a fixed number of cycles later with its
+bins cleared, its new gate and its new state. A read and a write of one bank
+in the same cycle always address different words.
+
+The first read is issued in the cycle after ``seq_sweep`` arrives at the
+partition. A quadrant whose clock is stopped at the gap start is not swept,
+and its words keep their bins until the next sweep that it takes part in.
+
+4.5 Tracker arithmetic
+----------------------
+
+For each pixel the tracker computes, from the bins b[i], the gate g, the mode
+and the miss count m of the word read:
+
+- early sum E, the sum of bins 0 to BINS/2 - 1,
+- late sum L, the sum of bins BINS - BINS/2 to BINS - 1,
+- total T, the sum of all bins (with five bins, bin 2 counts only in T),
+- hit, which is true when T >= ``LOCK_THRESH``.
+
+BINS/2 is an integer division. With a hit the pixel tracks:
+
+- S = E + L. When S > 0, Q = floor(|L - E| * GAIN * 16 / S), which lies in
+  0 to 240, and the step is d = floor(Q * 2^BIN_SHIFT / 16). The new gate is
+  g + d when L >= E, else g - d, modulo 4096. When S = 0 the gate stays.
+- The new mode is track and the new miss count is 0.
+
+Without a hit:
+
+- in track mode, the miss count becomes m' = min(m + 1, 7) and the gate
+  stays. When m' >= ``LOSS_COUNT`` the pixel has lost lock: the mode becomes
+  acquire and the miss count 0. Otherwise the mode stays track with m'.
+- in acquire mode, the gate moves on by one window,
+  g' = (g + BINS * 2^BIN_SHIFT) mod 4096, and the miss count stays 0.
+
+The confidence is c = min(15, 1 + (T >> 5)) when the new mode is track, and 0
+otherwise. The range is the centre of the new window,
+r = (g' + (BINS * 2^BIN_SHIFT >> 1)) mod 4096, and the result is
+{r, c}, or 0x0000 when c = 0. A running pixel therefore never reports the
+null result 0xFFF0 (range 4095, confidence 0).
+
+The division is done by ``dtp_divider`` as an 8-bit restoring division with
+one quotient bit per pipeline stage. The tracker latency from the read
+address to the write-back and the result is fixed. The result of pixel p
+leaves on ``res_valid``/``res_data`` in the cycle ``RES_LATENCY`` + p after
+``seq_sweep`` arrives at the partition (``RES_LATENCY`` is a constant of
+``dtp_pkg``).
+
+4.6 Quadrant control and status
+-------------------------------
+
+``dtp_quad_ctrl`` holds the sweep and init address counters, drives
+``stat_busy`` while an init pass or a sweep is in progress, and counts the
+sweep length from ``seq_gap`` to the last write-back into
+``stat_sweep_len``, which holds its value until the next ``seq_gap``.
+
+5. Result path
+==============
+
+5.1 Result words
+----------------
+
+``dtp_collector`` builds one 64-bit word per swept pixel number p from the
+results of the four quadrants. Quadrant q's result for local pixel p sits in
+bits 16q+15:16q. A quadrant that is not swept in this gap contributes the
+null result 0xFFF0. Word p is formed in the cycle in which the results of
+pixel p arrive, and when no quadrant is swept at all the collector forms the
+1,024 null words on the same schedule. Every sub-frame therefore gives
+exactly 1,024 words, in pixel order, unless the FIFO is full for a long time
+(section 5.2).
+
+5.2 Words that do not fit
+-------------------------
+
+The sweep never waits for the link. When the depth FIFO is full, the
+collector replaces each word that does not fit by a null word
+(0xFFF0FFF0FFF0FFF0) in its place, written as soon as there is room, and
+counts the replaced word in ``DROPPED_WORDS``. Once a word has been replaced,
+the rest of that sub-frame goes out as null words, to keep the order.
+
+The collector keeps the number of words of the current stream sub-frame
+that it has written (pos) and the number that the sweep has produced. At
+every sweep start:
+
+- when pos is 0 or 1,024, a new stream sub-frame begins at word 0. A
+  sub-frame with no word in the FIFO is dropped whole, and all its words
+  have been counted.
+- otherwise the old sub-frame is still being padded. The words of this
+  sweep are counted in ``DROPPED_WORDS``, none is written, and padding goes
+  on.
+
+The backlog of null words is therefore never more than 1,023, and the stream
+keeps its word alignment after a link stop of any length.
+
+5.3 Depth FIFO
+--------------
+
+``dtp_depth_fifo`` holds 512 words of 64 bits in two SRAMs. Port A is
+written on core_clk and port B is read on link_clk. The pointers cross as
+Gray codes through two-flop synchronizers. The writer uses an entry only
+after the reader's pointer has passed it through the synchronizer, and the
+reader uses an entry only after the writer's pointer has passed it, so the
+write and the read of one entry are always two or more cycles of the other
+clock apart.
+
+The stream output ``depth_valid``, ``depth_data`` is registered on
+link_clk and follows valid/ready rules: a word is transferred on a link_clk
+edge at which both ``depth_valid`` and ``depth_ready`` are high, and
+``depth_data`` holds while ``depth_valid`` is high and the word has not been
+taken. The FIFO holds 512 words, so a link stop of up to about 400 link
+cycles during a sweep loses nothing.
+
+The link side counts the transferred words modulo 1,024. This count is 0 at
+the start of every stream sub-frame.
+
+6. Configuration
+================
+
+6.1 Registers and commit
+------------------------
+
+The configuration is written over AHB-Lite into the register file in the
+hclk domain (doc/interface.rst lists it). It takes effect only through a
+commit. A write to ``COMMIT`` copies the configuration registers into the
+committed copy, which is also held in the hclk domain, and offers the
+committed copy to the core. The core loads it into its pending copy, and the
+pending copy becomes active at the next window start, never during a sweep.
+``STATUS`` records the number of the sub-frame whose window start took the
+last commit.
+
+While an offer is outstanding, a write to a configuration register or to
+``COMMIT`` waits (``hreadyout`` low) until the core has acknowledged the
+load, so the committed copy never changes while the core takes it. Reads do
+not wait.
+
+6.2 Load check
+--------------
+
+The core takes the committed copy in one cycle and then waits three core
+cycles. When an hclk reset has been seen in that time, through the
+reset-request synchronizer of section 7.4, the load is dropped and the
+pending copy is not used. Otherwise the pending copy is marked valid and the
+load is acknowledged. A pending copy that was marked valid survives a later
+hclk reset.
+
+6.3 Reload after a core reset
+-----------------------------
+
+The active and pending copies are core logic and are reset with the core.
+After every core reset the core asks for the committed copy, and the hclk
+side offers it as for a commit. The core makes it active before the first
+window, and ``STATUS`` then shows 0 as the commit sub-frame. The core
+therefore runs on the last committed configuration, never on an uncommitted
+register value. A commit that was written before the reset is part of the
+committed copy and is not lost. After an hclk reset the committed copy holds
+the reset values, and a later core reset loads those.
+
+A transfer that waits on an offer while the core is in reset ends with an
+ERROR response and has no effect. The core reloads the committed copy when
+it leaves reset.
+
+7. Clocks, modes and resets
+===========================
+
+7.1 Clocks
+----------
+
+The block has four clocks, each entering at its interface's edge.
+
+==========  =========  ===========  =====  ==========================================
+Clock       Frequency  Period (ns)  Edge   Drives
+==========  =========  ===========  =====  ==========================================
+core_clk    115 MHz    8.695        north  top core logic, the partitions through one
+                                           clock gate each, FIFO write port
+hclk        50 MHz     20           west   AHB-Lite slave and register file
+link_clk    100 MHz    10           south  FIFO read port and stream output
+scan_clk    25 MHz     40           west   every register, in shift mode only
+==========  =========  ===========  =====  ==========================================
+
+The functional clocks are asynchronous to each other. There are two modes:
+``func`` (test_mode = 0, scan_en = 0) and ``shift`` (test_mode = 1,
+scan_en = 1). In shift mode a clock mux at each domain's root selects
+scan_clk and every quadrant clock gate is held open by its test enable. At
+the partition the clock port is ``core_clk``, and in shift mode the clock on
+it is named ``scan_clk``.
+
+7.2 Resets
+----------
+
+The resets ``core_rst_n``, ``hresetn`` and ``link_rst_n`` are active low and
+asserted asynchronously. ``core_rst_n`` and ``link_rst_n`` are released
+through a two-stage synchronizer in their own domain. ``hresetn`` is released
+by the fabric in step with hclk, so it is used as it arrives, and a transfer
+in the first hclk cycle after its release is taken. ``CTRL.CORE_RESET`` and
+``CTRL.LINK_RESET`` hold the core or the link domain in reset while they are
+set, as the reset pins do. In test mode the synchronizers are bypassed and
+the resets follow the pins.
+
+The core reset reaches the four partitions from one synchronizer through two
+register stages, the same for each. The quadrant clock gates are held open
+while the core reset is asserted and until the init pass ends, so all four
+quadrants leave reset on the same core_clk edge and take part in the init
+pass whatever ``QUAD_STOP`` says.
+
+7.3 Reset of one domain
+-----------------------
+
+Each domain can be reset alone while the others run, with the following
+effect.
+
+======  ==========================================  ==================================  =========================================
+Reset   What resets                                 What carries on                     Ports meanwhile
+======  ==========================================  ==================================  =========================================
+core    top core logic and all four quadrants.      register file and committed copy.   tdc_window is low and no event is
+        The pixel words are rewritten by the init   The link side keeps the word on     accepted. AHB accesses to core-domain
+        pass, with every quadrant clock on, and     its output until it is taken, then  registers, and transfers waiting on the
+        the committed configuration is reloaded     pads the rest of that sub-frame     core, end with ERROR.
+        before the first window. The depth FIFO     with null words (PAD_WORDS) from
+        is emptied on both sides.                   its own word count.
+hclk    register file and committed copy to         the core keeps its active and valid  AHB transfers are not taken.
+        their reset values.                         pending copies, and the counters
+                                                    keep counting.
+link    FIFO read side and stream output. The       sweeps, counting, registers.        depth_valid is low. The stream resumes
+        write side empties the FIFO and discards                                        with word 0 of a sub-frame.
+        results up to the next sweep start
+        (DISCARD_WORDS).
+======  ==========================================  ==================================  =========================================
+
+Words that are in the FIFO or in the output register when a reset empties
+it are lost with that reset and are not counted.
+
+7.4 Crossings
+-------------
+
+Every crossing is a pair of ends, one in each domain, and a reset of either
+domain resets both ends. Each end's reset is its own domain's reset together
+with the other domain's reset request, brought in through a reset-request
+synchronizer. That synchronizer has a first stage that the other domain's
+reset sets asynchronously and two plain stages behind it, so a reset of any
+length is seen even while the receiving clock is stopped, and the receiving
+end acts on it only on its own clock edge. A reset request therefore never
+clears a register of a running domain in the middle of a load.
+
+The depth FIFO is flushed on both sides by a reset of either side, and
+neither side reads or writes until it has seen the other side out of reset
+with its pointer at zero. A toggle handshake therefore never sees a change
+that a reset made.
+
+The crossings are listed in the following table.
+
+==============  ====================  =========================================
+From, to        Signal                Scheme
+==============  ====================  =========================================
+hclk, core      QUAD_STOP[3:0]        two-flop synchronizer per bit (levels)
+hclk, core      offer, read request   level handshake behind a two-flop
+                                      synchronizer, data held while it is up
+core, hclk      acknowledge, data     as above, in the other direction
+core, link      write pointer         Gray code, two-flop synchronizer
+link, core      read pointer          Gray code, two-flop synchronizer
+hclk, link      read request          level handshake
+any, any        reset request         reset-request synchronizer
+==============  ====================  =========================================
+
+8. Stops
+========
+
+8.1 Quadrant stop
+-----------------
+
+A quadrant's clock stops when software sets its bit in ``QUAD_STOP`` and
+restarts when the bit is cleared. The request can come at any time. Each bit
+is synchronized into the core, and the sequencer compares it with the
+applied state at every window start and every gap start. Where they differ,
+the change is applied at that boundary and recorded in the quadrant's
+``QSTAT`` register with the sub-frame number and the boundary. Software and
+the testbench read there exactly which windows and sweeps the quadrant took
+part in.
+
+A quadrant stopped at a window start takes no part in that window, and its
+events are counted in ``LOST_STOP``. A quadrant stopped at a gap start is
+not swept. It holds events of the window that is ending, so its clock runs
+through the drain and stops at the sweep start. Its 16 bits in every word of
+that sub-frame carry the null result. A quadrant restarted at a gap start is
+swept in that gap. A quadrant restarted at a window start counts that
+window's events.
+
+8.2 hclk and link_clk stops
+---------------------------
+
+hclk and link_clk can stop and restart at any phase. Every crossing is a
+handshake or a Gray-coded pointer behind a two-flop synchronizer, so a
+stopped clock only delays a transfer. A link stop longer than the FIFO can
+cover makes the collector replace words by null words (section 5.2).

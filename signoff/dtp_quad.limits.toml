@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------
+# dtp_quad.limits.toml   Quadrant partition, specified limits
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 26000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 8.695
+uncertainty_ns = [0.05, 0.261]
+
+[[timing.clock]]
+name           = ["scan_clk"]
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
