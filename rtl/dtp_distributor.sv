@@ -1,0 +1,260 @@
+// ------------------------------------------------------------------
+// dtp_distributor.sv   Event sort into eight bank queues
+// ------------------------------------------------------------------
+
+module dtp_distributor (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [3:0]   lane_valid,
+  input  logic [47:0]  lane_pixel,
+  input  logic [47:0]  lane_time,
+  input  logic         lane_window,
+  input  logic [3:0]   lane_stopped,
+  input  logic [7:0]   sat,
+  output logic [7:0]   evt_valid,
+  output logic [71:0]  evt_addr,
+  output logic [95:0]  evt_time,
+  output logic [127:0] count_events,
+  output logic [127:0] count_lost_gap,
+  output logic [127:0] count_lost_stop,
+  output logic [127:0] count_lost_full,
+  output logic [127:0] count_lost_sat
+);
+
+  localparam int LANES  = 4;
+  localparam int QUEUES = 8;
+  localparam int DEPTH  = 16;
+  localparam int BANKS  = 4;
+  localparam int ENTRY  = dtp_pkg::ADDR_WIDTH + dtp_pkg::TIME_WIDTH;
+
+  // ------------------------------------------------------------------
+  // Lane decode
+  // ------------------------------------------------------------------
+
+  logic [LANES-1:0][2:0]       lane_queue;
+  logic [LANES-1:0][1:0]       lane_quadrant;
+  logic [LANES-1:0][ENTRY-1:0] lane_entry;
+  logic [LANES-1:0][1:0]       lane_rank;
+  logic [QUEUES-1:0][LANES-1:0] match;
+  logic [QUEUES-1:0][2:0]       match_count;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_quadrant[k] = {lane_pixel[12*k+11], lane_pixel[12*k+5]};
+      lane_queue[k]    = {lane_quadrant[k], lane_pixel[12*k]};
+      lane_entry[k]    = {lane_pixel[12*k+6 +: 5], lane_pixel[12*k+1 +: 4], lane_time[12*k +: 12]};
+    end
+
+    for (int q = 0; q < QUEUES; q++) begin
+      match_count[q] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        match[q][k]     = lane_valid[k] && lane_queue[k] == 3'(q);
+        match_count[q] += 3'(match[q][k]);
+      end
+    end
+
+    // Earlier lanes bound for the same queue
+    for (int k = 0; k < LANES; k++) begin
+      lane_rank[k] = '0;
+      for (int j = 0; j < k; j++) begin
+        lane_rank[k] += 2'(lane_valid[j] && lane_queue[j] == lane_queue[k]);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Accept rule
+  // ------------------------------------------------------------------
+
+  logic [QUEUES-1:0][4:0] occupancy;
+  logic [QUEUES-1:0][3:0] write_pointer;
+  logic [QUEUES-1:0][3:0] read_pointer;
+  logic [QUEUES-1:0]      not_empty;
+  logic [QUEUES-1:0][3:0] take;
+  logic [QUEUES-1:0][2:0] accepted;
+  logic [LANES-1:0]       lane_accept;
+
+  // Rank r of queue q is accepted when take[q][r] is high, a thermometer code
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      not_empty[q] = occupancy[q] != '0;
+      accepted[q]  = '0;
+      for (int r = 0; r < BANKS; r++) begin
+        take[q][r]   = lane_window && !lane_stopped[q/2] && match_count[q] > 3'(r) && occupancy[q] < 5'(DEPTH - r);
+        accepted[q] += 3'(take[q][r]);
+      end
+    end
+
+    for (int k = 0; k < LANES; k++) begin
+      lane_accept[k] = lane_valid[k] && take[lane_queue[k]][lane_rank[k]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy     <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        occupancy[q]     <= occupancy[q] + 5'(accepted[q]) - 5'(not_empty[q]);
+        write_pointer[q] <= write_pointer[q] + 4'(accepted[q]);
+        read_pointer[q]  <= read_pointer[q] + 4'(not_empty[q]);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Queue banks
+  // ------------------------------------------------------------------
+
+  // The event of rank r goes to bank (write pointer + r) mod 4, so each bank
+  // takes at most one event a cycle and needs a single lane select.
+  logic [QUEUES-1:0][BANKS-1:0]            bank_write;
+  logic [QUEUES-1:0][BANKS-1:0][1:0]       bank_slot;
+  logic [QUEUES-1:0][BANKS-1:0][1:0]       bank_lane;
+  logic [QUEUES-1:0][BANKS-1:0][ENTRY-1:0] bank_data;
+
+  // Lane of the event with a given rank
+  function automatic logic [1:0] lane_of_rank(input logic [LANES-1:0] lanes, input logic [1:0] rank);
+    logic [1:0] earlier;
+    lane_of_rank = '0;
+    earlier      = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (lanes[k]) begin
+        if (earlier == rank) begin
+          lane_of_rank = 2'(k);
+        end
+        earlier += 2'd1;
+      end
+    end
+  endfunction
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_write[q][b] = take[q][2'(b - write_pointer[q][1:0])];
+        bank_slot[q][b]  = write_pointer[q][3:2] + 2'(b < write_pointer[q][1:0]);
+        bank_lane[q][b]  = lane_of_rank(match[q], 2'(b - write_pointer[q][1:0]));
+        bank_data[q][b]  = lane_entry[bank_lane[q][b]];
+      end
+    end
+  end
+
+  logic [QUEUES-1:0][DEPTH-1:0][ENTRY-1:0] entry;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (bank_write[q][i % BANKS] && bank_slot[q][i % BANKS] == 2'(i / BANKS)) begin
+          entry[q][i] <= bank_data[q][i % BANKS];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Queue read, partition boundary registers
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_valid <= '0;
+    end else begin
+      evt_valid <= not_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      {evt_addr[9*q +: 9], evt_time[12*q +: 12]} <= entry[q][read_pointer[q]];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Loss causes and counters
+  // ------------------------------------------------------------------
+
+  // Events before the first window are neither accepted nor counted
+  logic started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (lane_window) begin
+      started <= 1'b1;
+    end
+  end
+
+  logic [LANES-1:0] lane_gap;
+  logic [LANES-1:0] lane_stop;
+  logic [LANES-1:0] lane_full;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_gap[k]  = lane_valid[k] && !lane_window && started;
+      lane_stop[k] = lane_valid[k] && lane_window && lane_stopped[lane_quadrant[k]];
+      lane_full[k] = lane_valid[k] && lane_window && !lane_stopped[lane_quadrant[k]] && !lane_accept[k];
+    end
+  end
+
+  // Counter steps per cause and quadrant: events, gap, stop, full, saturated
+  localparam int CAUSES = 5;
+
+  logic [CAUSES-2:0][3:0][2:0] step_sum;
+  logic [CAUSES-1:0][3:0][2:0] step;
+
+  always_comb begin
+    step_sum = '0;
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_quadrant[k] == 2'(n)) begin
+          step_sum[0][n] += 3'(lane_accept[k]);
+          step_sum[1][n] += 3'(lane_gap[k]);
+          step_sum[2][n] += 3'(lane_stop[k]);
+          step_sum[3][n] += 3'(lane_full[k]);
+        end
+      end
+    end
+  end
+
+  // Steps are registered so the 32-bit adds get a cycle of their own. The
+  // saturation flags are the boundary register and are added as they come.
+  logic [7:0] sat_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step[CAUSES-2:0] <= '0;
+      sat_seen         <= '0;
+    end else begin
+      step[CAUSES-2:0] <= step_sum;
+      sat_seen         <= sat;
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      step[4][n] = 3'(sat_seen[2*n]) + 3'(sat_seen[2*n+1]);
+    end
+  end
+
+  logic [CAUSES-1:0][127:0] count;
+
+  for (genvar cause = 0; cause < CAUSES; cause++) begin : g_cause
+    for (genvar n = 0; n < 4; n++) begin : g_quadrant
+      dtp_counter #(.STEP_WIDTH(3)) u_count (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .step  (step[cause][n]),
+        .count (count[cause][32*n +: 32])
+      );
+    end
+  end
+
+  assign count_events    = count[0];
+  assign count_lost_gap  = count[1];
+  assign count_lost_stop = count[2];
+  assign count_lost_full = count[3];
+  assign count_lost_sat  = count[4];
+
+endmodule
