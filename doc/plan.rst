@@ -514,3 +514,67 @@ hclk and link_clk can stop and restart at any phase. Every crossing is a
 handshake or a Gray-coded pointer behind a two-flop synchronizer, so a
 stopped clock only delays a transfer. A link stop longer than the FIFO can
 cover makes the collector replace words by null words (section 5.2).
+
+9. Sizes and margins
+====================
+
+9.1 Event loop
+--------------
+
+The bank's event loop is five edges from the partition input register to the
+count written (section 4.3). The SRAM read takes one cycle, so the
+forward-compare-and-increment sits in the one cycle between the read-data
+register and the write register. Its select lines come from registers, and
+the bin index needs only the gate, so the stage holds a 4:1 word select, a
+12-bit subtraction and shift, and an 8-bit saturating increment side by side.
+
+9.2 SRAM read path
+------------------
+
+The SRAM's access time at the slow corner is 6.56 ns. Of the 8.695 ns
+period, 0.26 ns of setup uncertainty, about 0.33 ns of late derate on the
+access and the read-data register's setup leave about 1.2 ns for the wire
+from the data pins. The read-data register therefore takes ``A_DOUT``
+directly and is placed in the bank channel at the SRAM's data pins.
+
+9.3 Sweep length
+----------------
+
+The sweep of a quadrant is counted from ``seq_gap`` at the partition. It
+takes 32 cycles of drain, one cycle from ``seq_sweep`` to the first read,
+1,024 reads and the fixed tracker latency to the last write-back. With the
+tracker latency of ``RES_LATENCY`` cycles the sweep is 33 + 1,023 +
+``RES_LATENCY`` cycles, which must stay at or below 1,100, so the tracker
+latency must not exceed 44 cycles. The gap is never shorter than 1,100
+cycles, so every sweep ends before the next window.
+
+9.4 Queue depth and drain
+-------------------------
+
+A queue of 16 entries drains in 16 cycles. An event at the port in the last
+window cycle passes three input stages, waits at most 15 cycles behind the
+queue's other entries, leaves through the boundary registers and is written
+five cycles after the partition input register. Its count is therefore
+written by gap cycle 25, inside the 32-cycle drain. At four events per
+cycle spread uniformly, a queue receives half an event per cycle, and it
+fills only when one bank receives more than one event per cycle for several
+cycles.
+
+9.5 Clock insertion and skew
+----------------------------
+
+core_clk must reach every flop and SRAM clock pin, partitions included,
+within 5.1 ns of the block port, with at most 0.8 ns of skew block-wide. The
+insertion budget is 2.0 ns from the port to the partition pin, 0.3 ns for
+the quadrant clock gate and 2.4 ns inside the partition, 4.7 ns in all. The
+skew budget is 0.3 ns inside the partition, 0.3 ns among the top's own
+registers and 0.2 ns for the match between the top's leaves and the
+partition's timing view. The SRAM clock pins arrive within 0.1 ns of their
+registers, and the SRAM inputs' hold times (1.03 ns for data at the slow
+corner) are met by delay cells.
+
+9.6 Static IR drop
+------------------
+
+The drops of the two levels add, so the 3% limit is shared as 2.0% inside
+the partition and 1.0% at the top.
