@@ -27,6 +27,6 @@ package dtp_pkg;
   localparam logic [15:0] NULL_RESULT = 16'hFFF0;
 
   // Cycles from seq_sweep at the partition port to the result of pixel 0
-  localparam int RES_LATENCY = 24;
+  localparam int RES_LATENCY = 17;
 
 endpackage
