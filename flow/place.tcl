@@ -1,0 +1,40 @@
+# ------------------------------------------------------------------
+# place.tcl   Global placement, repair and detailed placement
+# ------------------------------------------------------------------
+
+source flow/open.tcl
+
+# Cells the repair must not use
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+# Global placement
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+# Scan chains
+# Stitched once the flops have places, onto the level's own scan ports.
+set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing no_mix \
+    -scan_enable_name_pattern scan_en \
+    -scan_in_name_pattern {scan_in[{}]} \
+    -scan_out_name_pattern {scan_out[{}]}
+execute_dft_plan
+
+# Electrical repair
+# The functional constraints hold the scan enable constant, which hides its
+# fanout from repair. It is freed here so that its tree is buffered.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the placed cells
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(OUT)/place_$net.rpt
+}
+
+write_db $::env(OUT)/placed.odb
