@@ -396,6 +396,7 @@ module dtp_regs (
   // ------------------------------------------------------------------
 
   logic        offer;
+  logic        commit_due;
   logic        commit_ack;
   logic        commit_ack_hclk;
   logic        reload_want;
@@ -436,12 +437,24 @@ module dtp_regs (
     end
   end
 
+  // A commit made while this end is held in reset, for instance in the
+  // first cycles after hresetn rises, is offered once the end is released
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      commit_due <= 1'b0;
+    end else if (offer) begin
+      commit_due <= 1'b0;
+    end else if (commit_write) begin
+      commit_due <= 1'b1;
+    end
+  end
+
   always_ff @(posedge hclk or negedge hclk_core_end_rst_n) begin
     if (!hclk_core_end_rst_n) begin
       offer <= 1'b0;
     end else if (offer && commit_ack_hclk) begin
       offer <= 1'b0;
-    end else if (commit_write || (reload_want_hclk && !offer_busy)) begin
+    end else if (commit_write || ((commit_due || reload_want_hclk) && !offer_busy)) begin
       offer <= 1'b1;
     end
   end

@@ -48,16 +48,16 @@ module dtp_sequencer
   localparam int INIT_END   = INIT_START + INIT_CYCLES;
 
   logic [15:0] count;
-  logic [15:0] window_last;
-  logic [15:0] gap_last;
+  logic [15:0] window_length;
+  logic [15:0] gap_length;
   logic        loaded;
   logic        init_done;
   logic        window_begin;
   logic        gap_begin;
   logic        drain_end;
   logic [15:0] next_subframe;
-  logic [15:0] pending_window_last;
-  logic [15:0] pending_gap_last;
+  logic [15:0] pending_window_length;
+  logic [15:0] pending_gap_length;
 
   // ------------------------------------------------------------------
   // Boundaries
@@ -65,14 +65,17 @@ module dtp_sequencer
 
   assign init_done     = init_active && count == 16'(INIT_END);
   assign window_begin  = (init_done && loaded && quad_busy == '0) ||
-                         (!init_active && !tdc_window && count == gap_last);
-  assign gap_begin     = tdc_window && count == window_last;
-  assign drain_end     = !init_active && !tdc_window && count == 16'(DRAIN - 1);
+                         (!init_active && !tdc_window && count == gap_length);
+  assign gap_begin     = tdc_window && count == window_length;
+  assign drain_end     = !init_active && !tdc_window && count == 16'(DRAIN);
   assign next_subframe = subframe + 16'd1;
 
   // ------------------------------------------------------------------
   // Timeline
   // ------------------------------------------------------------------
+
+  // Window and gap cycles are counted from 1, so the ends compare against
+  // the lengths themselves and no subtraction sits on the take path
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +89,7 @@ module dtp_sequencer
       subframe    <= '0;
     end else begin
       if (window_begin || gap_begin) begin
-        count <= '0;
+        count <= 16'd1;
       end else if (!init_done) begin
         count <= count + 16'd1;
       end
@@ -155,14 +158,14 @@ module dtp_sequencer
   // reload, and otherwise only at a window start
   assign pending_take = pending_valid && (init_active || window_begin);
 
-  assign pending_window_last = (pending_accum < 16'(WINDOW_MIN) ? 16'(WINDOW_MIN) : pending_accum) - 16'd1;
-  assign pending_gap_last    = (pending_gap < 16'(GAP_MIN) ? 16'(GAP_MIN) : pending_gap) - 16'd1;
+  assign pending_window_length = pending_accum < 16'(WINDOW_MIN) ? 16'(WINDOW_MIN) : pending_accum;
+  assign pending_gap_length    = pending_gap < 16'(GAP_MIN) ? 16'(GAP_MIN) : pending_gap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded          <= 1'b0;
-      window_last     <= 16'd1999;
-      gap_last        <= 16'd1199;
+      window_length   <= 16'd2000;
+      gap_length      <= 16'd1200;
       cfg_bin_shift   <= 3'd4;
       cfg_gain        <= 4'd8;
       cfg_lock_thresh <= 11'd8;
@@ -170,8 +173,8 @@ module dtp_sequencer
       commit_subframe <= '0;
     end else if (pending_take) begin
       loaded          <= 1'b1;
-      window_last     <= pending_window_last;
-      gap_last        <= pending_gap_last;
+      window_length   <= pending_window_length;
+      gap_length      <= pending_gap_length;
       cfg_bin_shift   <= pending_bin_shift;
       cfg_gain        <= pending_gain;
       cfg_lock_thresh <= pending_lock_thresh;
