@@ -5,11 +5,13 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
+.SECONDARY:
 .PHONY: FORCE
 
 export TMPDIR := /tmp
-THREADS := 4
-BUILD   ?= build
+THREADS  := 4
+BUILD    ?= build
+OPENROAD  = openroad -exit -no_init -threads $(THREADS)
 
 # RTL in the order of the design file, else the package first
 ifneq ($(wildcard design.json),)
@@ -18,76 +20,136 @@ else
 RTL ?= rtl/dtp_pkg.sv $(filter-out rtl/dtp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
+# ------------------------------------------------------------------
+# Level settings
+# ------------------------------------------------------------------
+
+QUAD := $(BUILD)/dtp_quad
+TOP  := $(BUILD)/dtp_top
+
+dtp_quad_SDC     := constraints/dtp_quad_func.sdc
+dtp_quad_BOXES   :=
+dtp_quad_DENSITY := 0.60
+dtp_quad_LAYERS  := Metal2-Metal5
+dtp_quad_CHAINS  := 2
+dtp_quad_UNTIMED :=
+dtp_quad_VIEWS   :=
+dtp_quad_GRID    := scan
+
+# The partitions come in as their abstract; scan stops short of the top
+# until its chains are stitched by domain.
+QUAD_VIEWS := $(QUAD)/dtp_quad.lef $(QUAD)/dtp_quad_slow.lib $(QUAD)/dtp_quad_typ.lib $(QUAD)/dtp_quad_fast.lib
+dtp_top_SDC     := constraints/dtp_top_func.sdc
+dtp_top_BOXES   := dtp_quad
+dtp_top_DENSITY := 0.60
+dtp_top_LAYERS  := Metal2-TopMetal1
+dtp_top_CHAINS  := 0
+dtp_top_UNTIMED := core_rst_n link_rst_n scan_clk
+dtp_top_VIEWS   := BLOCK_LEFS=$(QUAD)/dtp_quad.lef BLOCK_LIBS=$(QUAD)/dtp_quad
+dtp_top_GRID    := floorplan
+
+# Environment of every OpenROAD stage of a level
+level_env = TOP=$(1) OUT=$(BUILD)/$(1) SDC=$($(1)_SDC) ROUTING_LAYERS=$($(1)_LAYERS) \
+            UNTIMED_INPUTS="$($(1)_UNTIMED)" $($(1)_VIEWS)
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
 # Stage stamp
 # Holds a hash of the stage's inputs and settings and is rewritten only when
 # that changes, so a stage reruns on new content and never on a new date.
-define stamp
+%.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(SETTINGS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
 
-OPENROAD = openroad -exit -no_init -threads $(THREADS)
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	TOP=$* OUT=$(@D) RTL="$(RTL)" BLACK_BOXES="$($*_BOXES)" PERIOD_PS=8695 \
+	    yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
+	$(call level_env,$*) NETLIST=$(@D)/synth.v $(OPENROAD) flow/$*_floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/scan.stamp
+	$(call level_env,$*) FROM=$(@D)/floorplan.odb $(OPENROAD) flow/scan.tcl 2>&1 | tee $(@D)/scan.log
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.stamp
+	$(call level_env,$*) FROM=$(@D)/$($*_GRID).odb $(OPENROAD) flow/$*_pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+$(BUILD)/%/placed.odb: $(BUILD)/%/placed.stamp
+	$(call level_env,$*) FROM=$(@D)/pdn.odb PLACE_DENSITY=$($*_DENSITY) SCAN_CHAINS=$($*_CHAINS) \
+	    $(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
+	$(call level_env,$*) FROM=$@ STAGE=place $(OPENROAD) flow/report.tcl 2>&1 | tee -a $(@D)/place.log
+
+# Inputs of each stage
+QUAD_FLOW := flow/open.tcl $(dtp_quad_SDC) constraints/dtp_quad_ports.sdc
+TOP_FLOW  := flow/open.tcl $(dtp_top_SDC) $(QUAD_VIEWS)
+
+$(QUAD)/synth.stamp $(TOP)/synth.stamp: $(RTL) flow/synth.tcl
+$(QUAD)/synth.stamp $(TOP)/synth.stamp: SETTINGS = $(RTL)
+$(QUAD)/floorplan.stamp: $(QUAD)/synth.v flow/dtp_quad_floorplan.tcl $(QUAD_FLOW)
+$(QUAD)/scan.stamp:      $(QUAD)/floorplan.odb flow/scan.tcl $(QUAD_FLOW)
+$(QUAD)/pdn.stamp:       $(QUAD)/scan.odb flow/dtp_quad_pdn.tcl $(QUAD_FLOW)
+$(QUAD)/placed.stamp:    $(QUAD)/pdn.odb flow/place.tcl flow/report.tcl $(QUAD_FLOW)
+$(TOP)/floorplan.stamp:  $(TOP)/synth.v flow/dtp_top_floorplan.tcl $(TOP_FLOW)
+$(TOP)/pdn.stamp:        $(TOP)/floorplan.odb flow/dtp_top_pdn.tcl $(TOP_FLOW)
+$(TOP)/placed.stamp:     $(TOP)/pdn.odb flow/place.tcl flow/report.tcl $(TOP_FLOW)
+$(QUAD)/%.stamp: SETTINGS = $(call level_env,dtp_quad) $(dtp_quad_DENSITY) $(dtp_quad_CHAINS)
+$(TOP)/%.stamp:  SETTINGS = $(call level_env,dtp_top) $(dtp_top_DENSITY) $(dtp_top_CHAINS)
 
 # ------------------------------------------------------------------
 # Quadrant partition
 # ------------------------------------------------------------------
 
-QUAD         := $(BUILD)/dtp_quad
-QUAD_SDC     := constraints/dtp_quad_func.sdc
-QUAD_DENSITY := 0.60
-QUAD_LAYERS  := Metal2-Metal5
-QUAD_CHAINS  := 2
-QUAD_ENV      = TOP=dtp_quad OUT=$(QUAD) SDC=$(QUAD_SDC) ROUTING_LAYERS=$(QUAD_LAYERS)
-QUAD_FLOW    := flow/open.tcl $(QUAD_SDC) constraints/dtp_quad_ports.sdc
-
-.PHONY: quad-synth quad-floorplan quad-scan quad-pdn quad-place quad-image quad-check quad-check-bad quad-early
+.PHONY: quad-synth quad-floorplan quad-scan quad-pdn quad-place quad-abstract quad-image
 quad-synth:     $(QUAD)/synth.v
 quad-floorplan: $(QUAD)/floorplan.odb
 quad-scan:      $(QUAD)/scan.odb
 quad-pdn:       $(QUAD)/pdn.odb
 quad-place:     $(QUAD)/placed.odb
+quad-abstract:  $(QUAD_VIEWS)
 
-$(QUAD)/synth.stamp: $(RTL) flow/synth.tcl FORCE
-	$(call stamp,$(RTL))
-$(QUAD)/synth.v: $(QUAD)/synth.stamp
-	TOP=dtp_quad OUT=$(QUAD) RTL="$(RTL)" BLACK_BOXES="" PERIOD_PS=8695 \
-	    yosys -q -l $(QUAD)/synth.log -c flow/synth.tcl
-
-$(QUAD)/floorplan.stamp: $(QUAD)/synth.v flow/quad_floorplan.tcl $(QUAD_FLOW) FORCE
-	$(call stamp)
-$(QUAD)/floorplan.odb: $(QUAD)/floorplan.stamp
-	$(QUAD_ENV) NETLIST=$(QUAD)/synth.v $(OPENROAD) flow/quad_floorplan.tcl 2>&1 | tee $(QUAD)/floorplan.log
-
-$(QUAD)/scan.stamp: $(QUAD)/floorplan.odb flow/scan.tcl $(QUAD_FLOW) FORCE
-	$(call stamp)
-$(QUAD)/scan.odb: $(QUAD)/scan.stamp
-	$(QUAD_ENV) FROM=$(QUAD)/floorplan.odb $(OPENROAD) flow/scan.tcl 2>&1 | tee $(QUAD)/scan.log
-
-$(QUAD)/pdn.stamp: $(QUAD)/scan.odb flow/quad_pdn.tcl $(QUAD_FLOW) FORCE
-	$(call stamp)
-$(QUAD)/pdn.odb: $(QUAD)/pdn.stamp
-	$(QUAD_ENV) FROM=$(QUAD)/scan.odb $(OPENROAD) flow/quad_pdn.tcl 2>&1 | tee $(QUAD)/pdn.log
-
-$(QUAD)/placed.stamp: $(QUAD)/pdn.odb flow/place.tcl flow/report.tcl $(QUAD_FLOW) FORCE
-	$(call stamp,$(QUAD_DENSITY) $(QUAD_LAYERS) $(QUAD_CHAINS))
-$(QUAD)/placed.odb: $(QUAD)/placed.stamp
-	$(QUAD_ENV) FROM=$(QUAD)/pdn.odb PLACE_DENSITY=$(QUAD_DENSITY) SCAN_CHAINS=$(QUAD_CHAINS) \
-	    $(OPENROAD) flow/place.tcl 2>&1 | tee $(QUAD)/place.log
-	$(QUAD_ENV) FROM=$(QUAD)/placed.odb STAGE=place $(OPENROAD) flow/report.tcl 2>&1 | tee -a $(QUAD)/place.log
+# LEF and one timing view per corner, each written in a session of its own
+# and from constraints without a driver on the clock port
+$(QUAD)/abstract.stamp: $(QUAD)/placed.odb flow/abstract.tcl $(QUAD_FLOW)
+$(QUAD_VIEWS) &: $(QUAD)/abstract.stamp
+	for corner in slow typ fast; do \
+	    $(call level_env,dtp_quad) FROM=$(QUAD)/placed.odb CORNERS=$$corner TIMING_VIEW=1 \
+	        $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(QUAD)/abstract_$$corner.log; \
+	done
 
 # Layout picture for the run records
 quad-image: $(QUAD)/placed.odb
 	FROM=$< IMAGE=runs/dtp_quad_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
+# ------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-image
+top-synth:     $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn:       $(TOP)/pdn.odb
+top-place:     $(TOP)/placed.odb
+
+top-image: $(TOP)/placed.odb
+	FROM=$< IMAGE=runs/dtp_top_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+.PHONY: quad-check quad-check-bad quad-early
+
 # Floorplan and scan targets of the placed partition
 quad-check: $(QUAD)/placed.odb
-	DB=$< ROUTING_LAYERS=$(QUAD_LAYERS) $(OPENROAD) scripts/check_quad_floorplan.tcl 2>&1 | tee $(QUAD)/check.log
+	DB=$< ROUTING_LAYERS=$(dtp_quad_LAYERS) $(OPENROAD) scripts/check_quad_floorplan.tcl 2>&1 | tee $(QUAD)/check.log
 
 # The check must catch the faults of the bad case
 quad-check-bad: $(QUAD)/placed.odb
 	DB=$< BAD=$(QUAD)/bad.odb $(OPENROAD) tests/cases/quad_floorplan_bad.tcl > $(QUAD)/bad.log 2>&1
-	! DB=$(QUAD)/bad.odb ROUTING_LAYERS=$(QUAD_LAYERS) $(OPENROAD) scripts/check_quad_floorplan.tcl > $(QUAD)/check_bad.log 2>&1
+	! DB=$(QUAD)/bad.odb ROUTING_LAYERS=$(dtp_quad_LAYERS) $(OPENROAD) scripts/check_quad_floorplan.tcl > $(QUAD)/check_bad.log 2>&1
 	grep -q "^FAIL  sram orientation .*u_bank0.u_sram_low" $(QUAD)/check_bad.log
 	grep -q "^FAIL  cells in keep-outs  *1 cells" $(QUAD)/check_bad.log
 	grep -q "^FAIL  pin side  *res_valid" $(QUAD)/check_bad.log

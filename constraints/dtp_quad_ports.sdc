@@ -3,7 +3,12 @@
 # ------------------------------------------------------------------
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The partition's timing views are written without a driver on the clock
+# port, which would otherwise be counted into every arc of the view.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports core_clk]
+}
 set_load 0.010 [all_outputs]
 
 # Derates

@@ -12,12 +12,15 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # Scan chains
-# Stitched once the flops have places, onto the level's own scan ports.
-set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing no_mix \
-    -scan_enable_name_pattern scan_en \
-    -scan_in_name_pattern {scan_in[{}]} \
-    -scan_out_name_pattern {scan_out[{}]}
-execute_dft_plan
+# Stitched once the flops have places, onto the level's own scan ports. A
+# level that has no scan flops yet passes no chain count.
+if {$::env(SCAN_CHAINS) > 0} {
+    set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing no_mix \
+        -scan_enable_name_pattern scan_en \
+        -scan_in_name_pattern {scan_in[{}]} \
+        -scan_out_name_pattern {scan_out[{}]}
+    execute_dft_plan
+}
 
 # Electrical repair
 # The functional constraints hold the scan enable constant, which hides its
@@ -33,8 +36,6 @@ check_placement -verbose
 
 # Supplies of the placed cells
 global_connect
-foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $::env(OUT)/place_$net.rpt
-}
+check_supplies place
 
 write_db $::env(OUT)/placed.odb

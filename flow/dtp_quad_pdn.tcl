@@ -1,17 +1,11 @@
 # ------------------------------------------------------------------
-# quad_pdn.tcl   Partition power grid
+# dtp_quad_pdn.tcl   Partition power grid
 # ------------------------------------------------------------------
 
 source flow/open.tcl
 
 # Supply nets
-# The SRAM array supply VDDARRAY! has no supply of its own and joins VDD.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # Core grid
@@ -34,9 +28,6 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # Supply check
-# Every macro supply pin must reach the grid before cells are placed.
-foreach net {VDD VSS} {
-    check_power_grid -net $net -floorplanning -error_file $::env(OUT)/pdn_$net.rpt
-}
+check_supplies pdn -floorplanning
 
 write_db $::env(OUT)/pdn.odb

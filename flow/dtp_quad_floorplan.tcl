@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# quad_floorplan.tcl   Partition outline, SRAM column and pins
+# dtp_quad_floorplan.tcl   Partition outline, SRAM column and pins
 # ------------------------------------------------------------------
 
 source flow/open.tcl
@@ -121,20 +121,8 @@ cut_rows -halo_width_x $halo_east -halo_width_y $halo_pins
 # East edge from the south end up, grouped by interface, four Metal3 tracks
 # apart. The south end faces the die centre in the north-west copy, and
 # mirroring keeps that in the others.
-set die_east  [lindex $die_area 2]
-set pin_pitch [expr {4 * 0.42}]
-set pin_y     [snap_up [expr {$margin_y + 2.0}] 0.42]
-foreach group {evt1_* evt0_* {core_clk core_rst_n test_mode scan_*} {seq_* cfg_*} {res_* stat_*}} {
-    set names {}
-    foreach port [get_ports $group] {
-        lappend names [get_full_name $port]
-    }
-    foreach name [lsort -dictionary $names] {
-        place_pin -pin_name $name -layer Metal3 -location [list [expr {$die_east - 0.5}] $pin_y] -pin_size {1.0 0.2} -force_to_die_boundary
-        set pin_y [expr {$pin_y + $pin_pitch}]
-    }
-    set pin_y [expr {$pin_y + 4 * $pin_pitch}]
-}
+place_pin_groups east Metal3 [snap_up [expr {$margin_y + 2.0}] 0.42] [expr {4 * 0.42}] \
+    {evt1_* evt0_* {core_clk core_rst_n test_mode scan_*} {seq_* cfg_*} {res_* stat_*}}
 
 # Tie cells
 # One tie per load, next to it, since the SRAMs' unused pins alone take
