@@ -78,39 +78,19 @@ module dtp_depth_fifo (
 
   logic       link_request;
   logic [1:0] link_state_seen;
-  logic [9:0] read_gray_meta;
   logic [9:0] read_gray_seen;
 
-  dtp_request_sync u_link_request (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .request_n (link_rst_n),
-    .request   (link_request)
+  // A far side of unknown state is taken as running until seen otherwise
+  dtp_fifo_crossing #(.STATE_RESET(RUN)) u_from_link (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .far_rst_n      (link_rst_n),
+    .far_state      (link_state),
+    .far_gray       (read_gray),
+    .far_request    (link_request),
+    .far_state_seen (link_state_seen),
+    .far_gray_seen  (read_gray_seen)
   );
-
-  dtp_sync #(.WIDTH(2), .RESET_VALUE(RUN)) u_link_state (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (link_state),
-    .q     (link_state_seen)
-  );
-
-  dtp_sync #(.WIDTH(10)) u_read_gray (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (read_gray),
-    .q     (read_gray_meta)
-  );
-
-  // A third pointer stage keeps the reset request one edge ahead of a
-  // pointer captured in the middle of its jump to zero
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      read_gray_seen <= '0;
-    end else begin
-      read_gray_seen <= read_gray_meta;
-    end
-  end
 
   logic [1:0] core_state_next;
   logic       core_go;
@@ -149,37 +129,18 @@ module dtp_depth_fifo (
 
   logic       core_request;
   logic [1:0] core_state_seen;
-  logic [9:0] write_gray_meta;
   logic [9:0] write_gray_seen;
 
-  dtp_request_sync u_core_request (
-    .clk       (link_clk),
-    .rst_n     (link_rst_n),
-    .request_n (core_rst_n),
-    .request   (core_request)
+  dtp_fifo_crossing #(.STATE_RESET(RUN)) u_from_core (
+    .clk            (link_clk),
+    .rst_n          (link_rst_n),
+    .far_rst_n      (core_rst_n),
+    .far_state      (core_state),
+    .far_gray       (write_gray),
+    .far_request    (core_request),
+    .far_state_seen (core_state_seen),
+    .far_gray_seen  (write_gray_seen)
   );
-
-  dtp_sync #(.WIDTH(2), .RESET_VALUE(RUN)) u_core_state (
-    .clk   (link_clk),
-    .rst_n (link_rst_n),
-    .d     (core_state),
-    .q     (core_state_seen)
-  );
-
-  dtp_sync #(.WIDTH(10)) u_write_gray (
-    .clk   (link_clk),
-    .rst_n (link_rst_n),
-    .d     (write_gray),
-    .q     (write_gray_meta)
-  );
-
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
-      write_gray_seen <= '0;
-    end else begin
-      write_gray_seen <= write_gray_meta;
-    end
-  end
 
   logic [1:0] link_state_next;
   logic       link_go;
