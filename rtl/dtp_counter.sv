@@ -11,17 +11,23 @@ module dtp_counter #(
   output logic [31:0]           count
 );
 
-  logic [32:0] sum;
+  // The step is registered so the 32-bit add has the whole cycle
+  logic [STEP_WIDTH-1:0] step_held;
+  logic [32:0]           sum;
 
-  assign sum = {1'b0, count} + {{(33-STEP_WIDTH){1'b0}}, step};
+  assign sum = {1'b0, count} + {{(33-STEP_WIDTH){1'b0}}, step_held};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
-    end else if (sum[32]) begin
-      count <= '1;
+      step_held <= '0;
+      count     <= '0;
     end else begin
-      count <= sum[31:0];
+      step_held <= step;
+      if (sum[32]) begin
+        count <= '1;
+      end else begin
+        count <= sum[31:0];
+      end
     end
   end
 

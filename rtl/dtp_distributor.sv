@@ -201,40 +201,30 @@ module dtp_distributor (
   // Counter steps per cause and quadrant: events, gap, stop, full, saturated
   localparam int CAUSES = 5;
 
-  logic [CAUSES-2:0][3:0][2:0] step_sum;
   logic [CAUSES-1:0][3:0][2:0] step;
+  logic [7:0]                  sat_seen;
 
   always_comb begin
-    step_sum = '0;
+    step = '0;
     for (int n = 0; n < 4; n++) begin
       for (int k = 0; k < LANES; k++) begin
         if (lane_quadrant[k] == 2'(n)) begin
-          step_sum[0][n] += 3'(lane_accept[k]);
-          step_sum[1][n] += 3'(lane_gap[k]);
-          step_sum[2][n] += 3'(lane_stop[k]);
-          step_sum[3][n] += 3'(lane_full[k]);
+          step[0][n] += 3'(lane_accept[k]);
+          step[1][n] += 3'(lane_gap[k]);
+          step[2][n] += 3'(lane_stop[k]);
+          step[3][n] += 3'(lane_full[k]);
         end
       end
+      step[4][n] = 3'(sat_seen[2*n]) + 3'(sat_seen[2*n+1]);
     end
   end
 
-  // Steps are registered so the 32-bit adds get a cycle of their own. The
-  // saturation flags are the boundary register and are added as they come.
-  logic [7:0] sat_seen;
-
+  // Saturation flags, boundary register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step[CAUSES-2:0] <= '0;
-      sat_seen         <= '0;
+      sat_seen <= '0;
     end else begin
-      step[CAUSES-2:0] <= step_sum;
-      sat_seen         <= sat;
-    end
-  end
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      step[4][n] = 3'(sat_seen[2*n]) + 3'(sat_seen[2*n+1]);
+      sat_seen <= sat;
     end
   end
 
