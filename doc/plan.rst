@@ -318,8 +318,8 @@ keeps its word alignment after a link stop of any length.
 5.3 Depth FIFO
 --------------
 
-``dtp_depth_fifo`` holds 512 words of 64 bits in two SRAMs. Port A is
-written on core_clk and port B is read on link_clk. The pointers cross as
+``dtp_depth_fifo`` holds 512 words of 64 bits in two SRAMs. Port B is
+written on core_clk and port A is read on link_clk, as in the partitions. The pointers cross as
 Gray codes through two-flop synchronizers. The writer uses an entry only
 after the reader's pointer has passed it through the synchronizer, and the
 reader uses an entry only after the writer's pointer has passed it, so the
