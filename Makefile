@@ -31,22 +31,22 @@ dtp_quad_SDC     := constraints/dtp_quad_func.sdc
 dtp_quad_BOXES   :=
 dtp_quad_DENSITY := 0.60
 dtp_quad_LAYERS  := Metal2-Metal5
-dtp_quad_CHAINS  := 2
+dtp_quad_CHAINS  := core_clk 2
+dtp_quad_FIRST   := 0
 dtp_quad_UNTIMED :=
 dtp_quad_VIEWS   :=
-dtp_quad_GRID    := scan
 
-# The partitions come in as their abstract; scan stops short of the top
-# until its chains are stitched by domain.
+# The partitions come in as their abstract, and their chains take the first
+# eight scan ports.
 QUAD_VIEWS := $(QUAD)/dtp_quad.lef $(QUAD)/dtp_quad_slow.lib $(QUAD)/dtp_quad_typ.lib $(QUAD)/dtp_quad_fast.lib
 dtp_top_SDC     := constraints/dtp_top_func.sdc
 dtp_top_BOXES   := dtp_quad
 dtp_top_DENSITY := 0.60
 dtp_top_LAYERS  := Metal2-TopMetal1
-dtp_top_CHAINS  := 0
+dtp_top_CHAINS  := core_clk 6 hclk 1 link_clk 1
+dtp_top_FIRST   := 8
 dtp_top_UNTIMED := core_rst_n link_rst_n scan_clk
 dtp_top_VIEWS   := BLOCK_LEFS=$(QUAD)/dtp_quad.lef BLOCK_LIBS=$(QUAD)/dtp_quad
-dtp_top_GRID    := floorplan
 
 # Environment of every OpenROAD stage of a level
 level_env = TOP=$(1) OUT=$(BUILD)/$(1) SDC=$($(1)_SDC) ROUTING_LAYERS=$($(1)_LAYERS) \
@@ -75,10 +75,11 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/scan.stamp
 	$(call level_env,$*) FROM=$(@D)/floorplan.odb $(OPENROAD) flow/scan.tcl 2>&1 | tee $(@D)/scan.log
 
 $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.stamp
-	$(call level_env,$*) FROM=$(@D)/$($*_GRID).odb $(OPENROAD) flow/$*_pdn.tcl 2>&1 | tee $(@D)/pdn.log
+	$(call level_env,$*) FROM=$(@D)/scan.odb $(OPENROAD) flow/$*_pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
 $(BUILD)/%/placed.odb: $(BUILD)/%/placed.stamp
-	$(call level_env,$*) FROM=$(@D)/pdn.odb PLACE_DENSITY=$($*_DENSITY) SCAN_CHAINS=$($*_CHAINS) \
+	$(call level_env,$*) FROM=$(@D)/pdn.odb PLACE_DENSITY=$($*_DENSITY) \
+	    SCAN_PLAN="$($*_CHAINS)" SCAN_FIRST=$($*_FIRST) \
 	    $(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
 	$(call level_env,$*) FROM=$@ STAGE=place $(OPENROAD) flow/report.tcl 2>&1 | tee -a $(@D)/place.log
 
@@ -91,12 +92,13 @@ $(QUAD)/synth.stamp $(TOP)/synth.stamp: SETTINGS = $(RTL)
 $(QUAD)/floorplan.stamp: $(QUAD)/synth.v flow/dtp_quad_floorplan.tcl $(QUAD_FLOW)
 $(QUAD)/scan.stamp:      $(QUAD)/floorplan.odb flow/scan.tcl $(QUAD_FLOW)
 $(QUAD)/pdn.stamp:       $(QUAD)/scan.odb flow/dtp_quad_pdn.tcl $(QUAD_FLOW)
-$(QUAD)/placed.stamp:    $(QUAD)/pdn.odb flow/place.tcl flow/report.tcl $(QUAD_FLOW)
+$(QUAD)/placed.stamp:    $(QUAD)/pdn.odb flow/place.tcl flow/stitch.tcl flow/report.tcl $(QUAD_FLOW)
 $(TOP)/floorplan.stamp:  $(TOP)/synth.v flow/dtp_top_floorplan.tcl $(TOP_FLOW)
-$(TOP)/pdn.stamp:        $(TOP)/floorplan.odb flow/dtp_top_pdn.tcl $(TOP_FLOW)
-$(TOP)/placed.stamp:     $(TOP)/pdn.odb flow/place.tcl flow/report.tcl $(TOP_FLOW)
-$(QUAD)/%.stamp: SETTINGS = $(call level_env,dtp_quad) $(dtp_quad_DENSITY) $(dtp_quad_CHAINS)
-$(TOP)/%.stamp:  SETTINGS = $(call level_env,dtp_top) $(dtp_top_DENSITY) $(dtp_top_CHAINS)
+$(TOP)/scan.stamp:       $(TOP)/floorplan.odb flow/scan.tcl $(TOP_FLOW)
+$(TOP)/pdn.stamp:        $(TOP)/scan.odb flow/dtp_top_pdn.tcl $(TOP_FLOW)
+$(TOP)/placed.stamp:     $(TOP)/pdn.odb flow/place.tcl flow/stitch.tcl flow/report.tcl $(TOP_FLOW)
+$(QUAD)/%.stamp: SETTINGS = $(call level_env,dtp_quad) $(dtp_quad_DENSITY) $(dtp_quad_CHAINS) $(dtp_quad_FIRST)
+$(TOP)/%.stamp:  SETTINGS = $(call level_env,dtp_top) $(dtp_top_DENSITY) $(dtp_top_CHAINS) $(dtp_top_FIRST)
 
 # ------------------------------------------------------------------
 # Quadrant partition
@@ -121,20 +123,21 @@ $(QUAD_VIEWS) &: $(QUAD)/abstract.stamp
 
 # Layout picture for the run records
 quad-image: $(QUAD)/placed.odb
-	FROM=$< IMAGE=runs/dtp_quad_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+	FROM=$< IMAGE=runs/dtp_quad_placed.png WIDTH=640 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 # ------------------------------------------------------------------
 # Top level
 # ------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-image
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-image
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
+top-scan:      $(TOP)/scan.odb
 top-pdn:       $(TOP)/pdn.odb
 top-place:     $(TOP)/placed.odb
 
 top-image: $(TOP)/placed.odb
-	FROM=$< IMAGE=runs/dtp_top_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+	FROM=$< IMAGE=runs/dtp_top_placed.png WIDTH=1200 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 # ------------------------------------------------------------------
 # Checks

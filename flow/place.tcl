@@ -12,15 +12,8 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # Scan chains
-# Stitched once the flops have places, onto the level's own scan ports. A
-# level that has no scan flops yet passes no chain count.
-if {$::env(SCAN_CHAINS) > 0} {
-    set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing no_mix \
-        -scan_enable_name_pattern scan_en \
-        -scan_in_name_pattern {scan_in[{}]} \
-        -scan_out_name_pattern {scan_out[{}]}
-    execute_dft_plan
-}
+# Stitched by clock domain once the flops have places
+source flow/stitch.tcl
 
 # Electrical repair
 # The functional constraints hold the scan enable constant, which hides its
