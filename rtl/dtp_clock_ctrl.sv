@@ -55,8 +55,8 @@ module dtp_clock_ctrl (
   logic core_reset_source_n;
   logic link_reset_source_n;
 
-  // The CTRL bits are hclk flops, so they are masked in test mode to leave
-  // the domain resets under control of the pins during scan
+  // Mask the CTRL bits in test mode, because they are hclk flops and the
+  // domain resets must follow the pins during scan
   assign core_reset_source_n = core_rst_n_in & (test_mode | ~ctrl_core_reset);
   assign link_reset_source_n = link_rst_n_in & (test_mode | ~ctrl_link_reset);
 
@@ -101,8 +101,8 @@ module dtp_clock_ctrl (
 
   logic [3:0] gate_enable;
 
-  // Gates open during reset and the init pass so that all four partitions
-  // leave reset on one edge and every pixel word is written
+  // Hold the gates open through reset and the init pass, because all four
+  // partitions must leave reset on one edge and write every pixel word
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       gate_enable <= '1;

@@ -75,11 +75,10 @@ module dtp_regs (
   localparam logic [2:0]  RESET_LOSS_COUNT  = 3'd4;
   localparam logic [10:0] RESET_LOCK_THRESH = 11'd8;
 
-  // A reset that ended just before a remote read still shows on the request
-  // synchronizers for a few hclk cycles, through the domain's own reset
-  // synchronizer and the three request stages. Such a read waits this long
-  // before it is answered with ERROR, so an access right after the release
-  // is taken.
+  // Wait up to six cycles for a remote domain's reset request to clear
+  // before answering ERROR. A reset that ended just before the request still
+  // shows for that long, through the domain's own reset synchronizer and the
+  // three request stages, and an access right after the release must be taken.
   localparam int SETTLE_CYCLES = 6;
 
   // ------------------------------------------------------------------
@@ -123,8 +122,8 @@ module dtp_regs (
     .request   (hclk_request_link)
   );
 
-  // Request flops are masked in test mode so that scan shifting never
-  // resets the crossing ends
+  // Mask the request flops in test mode, because scan shifting would
+  // otherwise reset the crossing ends
   assign hclk_core_end_rst_n = hresetn & (test_mode | ~core_request);
   assign hclk_link_end_rst_n = hresetn & (test_mode | ~link_request);
   assign core_end_rst_n      = core_rst_n & (test_mode | ~hclk_request_core);
@@ -437,8 +436,9 @@ module dtp_regs (
     end
   end
 
-  // A commit made while this end is held in reset, for instance in the
-  // first cycles after hresetn rises, is offered once the end is released
+  // Keep a commit due until the offer rises. A commit made while this end
+  // is held in reset, as in the first cycles after hresetn rises, is
+  // otherwise never offered.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       commit_due <= 1'b0;
@@ -486,8 +486,9 @@ module dtp_regs (
   assign load_capture = load_state == LOAD_IDLE && offer_core;
   assign load_done    = load_state == LOAD_CHECK && load_count == 2'd2;
 
-  // The load is dropped when an hclk reset is seen within three cycles of
-  // the capture, because the request synchronizer then resets this end
+  // Wait three cycles after the capture before acknowledging. An hclk reset
+  // seen in that time resets this end through the request synchronizer and
+  // drops the load.
   always_ff @(posedge core_clk or negedge core_end_rst_n) begin
     if (!core_end_rst_n) begin
       load_state  <= LOAD_IDLE;

@@ -42,8 +42,8 @@ module dtp_sequencer
   output logic [63:0] qstat_subframe
 );
 
-  // The partitions leave reset two cycles after this unit, so seq_init
-  // waits a few cycles to reach them through the boundary registers
+  // Issue seq_init a few cycles after reset, because the partitions leave
+  // reset two cycles after this unit
   localparam int INIT_START = 4;
   localparam int INIT_END   = INIT_START + INIT_CYCLES;
 
@@ -74,8 +74,8 @@ module dtp_sequencer
   // Timeline
   // ------------------------------------------------------------------
 
-  // Window and gap cycles are counted from 1, so the ends compare against
-  // the lengths themselves and no subtraction sits on the take path
+  // Count window and gap cycles from 1 and compare with the lengths
+  // themselves, to keep a subtraction off the take path
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,8 +113,8 @@ module dtp_sequencer
   // Quadrant stops
   // ------------------------------------------------------------------
 
-  // A quadrant stopped at a gap start keeps its clock through the drain,
-  // because its bank queues and pipelines still hold window events
+  // Keep the clock of a quadrant stopped at a gap start running through the
+  // drain, because its bank queues and pipelines still hold window events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stopped        <= '0;
@@ -154,7 +154,7 @@ module dtp_sequencer
   // Active configuration
   // ------------------------------------------------------------------
 
-  // A pending copy is taken at once during the init pass, which is the
+  // Take a pending copy at once during the init pass, where it is the
   // reload, and otherwise only at a window start
   assign pending_take = pending_valid && (init_active || window_begin);
 
