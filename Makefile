@@ -143,7 +143,7 @@ top-image: $(TOP)/placed.odb
 # Checks
 # ------------------------------------------------------------------
 
-.PHONY: quad-check quad-check-bad quad-early
+.PHONY: quad-check quad-check-bad quad-early top-early
 
 # Floorplan and scan targets of the placed partition
 quad-check: $(QUAD)/placed.odb
@@ -162,9 +162,13 @@ quad-check-bad: $(QUAD)/placed.odb
 quad-early: $(QUAD)/placed.odb
 	signoff run signoff/dtp_quad.toml --early $<
 
+# Constraints of the top on its netlist, with the partition's views
+top-early: $(TOP)/synth.v $(QUAD_VIEWS)
+	signoff run signoff/dtp_top.toml --early $<
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
 .PHONY: ci
-ci: quad-place quad-check quad-check-bad quad-early
+ci: quad-place quad-check quad-check-bad quad-early top-early
