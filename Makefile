@@ -13,12 +13,8 @@ THREADS  := 4
 BUILD    ?= build
 OPENROAD  = openroad -exit -no_init -threads $(THREADS)
 
-# RTL in the order of the design file, else the package first
-ifneq ($(wildcard design.json),)
-RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-else
-RTL ?= rtl/dtp_pkg.sv $(filter-out rtl/dtp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-endif
+# RTL of a level in the order of its design file, else the package first
+design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),rtl/dtp_pkg.sv $(filter-out rtl/dtp_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 # ------------------------------------------------------------------
 # Level settings
@@ -27,6 +23,7 @@ endif
 QUAD := $(BUILD)/dtp_quad
 TOP  := $(BUILD)/dtp_top
 
+dtp_quad_RTL     := $(call design_files,designs/dtp_quad.json)
 dtp_quad_SDC     := constraints/dtp_quad_func.sdc
 dtp_quad_BOXES   :=
 dtp_quad_DENSITY := 0.60
@@ -39,6 +36,7 @@ dtp_quad_VIEWS   :=
 # The partitions come in as their abstract, and their chains take the first
 # eight scan ports.
 QUAD_VIEWS := $(QUAD)/dtp_quad.lef $(QUAD)/dtp_quad_slow.lib $(QUAD)/dtp_quad_typ.lib $(QUAD)/dtp_quad_fast.lib
+dtp_top_RTL     := $(call design_files,design.json)
 dtp_top_SDC     := constraints/dtp_top_func.sdc
 dtp_top_BOXES   := dtp_quad
 dtp_top_DENSITY := 0.60
@@ -65,7 +63,7 @@ level_env = TOP=$(1) OUT=$(BUILD)/$(1) SDC=$($(1)_SDC) ROUTING_LAYERS=$($(1)_LAY
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
-	TOP=$* OUT=$(@D) RTL="$(RTL)" BLACK_BOXES="$($*_BOXES)" PERIOD_PS=8695 \
+	TOP=$* OUT=$(@D) RTL="$($*_RTL)" BLACK_BOXES="$($*_BOXES)" PERIOD_PS=8695 \
 	    yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
@@ -87,8 +85,10 @@ $(BUILD)/%/placed.odb: $(BUILD)/%/placed.stamp
 QUAD_FLOW := flow/open.tcl $(dtp_quad_SDC) constraints/dtp_quad_ports.sdc
 TOP_FLOW  := flow/open.tcl $(dtp_top_SDC) $(QUAD_VIEWS)
 
-$(QUAD)/synth.stamp $(TOP)/synth.stamp: $(RTL) flow/synth.tcl
-$(QUAD)/synth.stamp $(TOP)/synth.stamp: SETTINGS = $(RTL)
+$(QUAD)/synth.stamp: $(dtp_quad_RTL) flow/synth.tcl
+$(QUAD)/synth.stamp: SETTINGS = $(dtp_quad_RTL)
+$(TOP)/synth.stamp:  $(dtp_top_RTL) flow/synth.tcl
+$(TOP)/synth.stamp:  SETTINGS = $(dtp_top_RTL)
 $(QUAD)/floorplan.stamp: $(QUAD)/synth.v flow/dtp_quad_floorplan.tcl $(QUAD_FLOW)
 $(QUAD)/scan.stamp:      $(QUAD)/floorplan.odb flow/scan.tcl $(QUAD_FLOW)
 $(QUAD)/pdn.stamp:       $(QUAD)/scan.odb flow/dtp_quad_pdn.tcl $(QUAD_FLOW)
