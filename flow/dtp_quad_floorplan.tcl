@@ -11,8 +11,8 @@ remove_buffers
 # Cell area to place
 # The outline is sized for the routed partition at 52% of the free core.
 # Scan flops count at their own size, every constant load gets its own tie
-# cell, and the clock tree and repairs are allowed 20% more, which they took
-# on earlier IHP blocks.
+# cell, and the clock tree and repairs are allowed 20% more, the upper end
+# of what they add on IHP blocks.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set scan_growth [expr {[[$db findMaster sg13g2_sdfrbpq_1] getArea] - [[$db findMaster sg13g2_dfrbpq_1] getArea]}]

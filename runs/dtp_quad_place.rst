@@ -99,6 +99,6 @@ Hold is not repaired before the clock tree. The worst hold slack is
 -0.559 ns at the slow corner on 127 SRAM inputs (``B_DIN`` hold of 0.90 ns),
 which the delay cells of the plan are meant to cover. No clock tree, global
 route, extraction or design rule deck has been run. The early sign-off run
-(``make quad-early``) needs ``signoff/dtp_quad.toml``, which does not exist
-yet, so that target fails for now. The same checks passed on a configuration
-kept outside the repository.
+(``make quad-early``) stops because ``signoff/dtp_quad.toml`` has no
+``[[mode]]`` entries yet. The same checks (sdc, constrained and exceptions)
+passed in both modes on a configuration kept outside the repository.

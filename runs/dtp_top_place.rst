@@ -83,4 +83,5 @@ clock tree, global route, extraction or design rule run yet, and no
 antenna cells at the partition pins. The floorplan check of the CI covers
 the partition only. The early sign-off checks (sdc, constrained and
 exceptions) passed in both modes on a configuration kept outside the
-repository, since ``signoff/dtp_top.toml`` does not exist yet.
+repository. ``make top-early`` stops until ``signoff/dtp_top.toml`` has
+its ``[[mode]]`` entries and the partition's views.
