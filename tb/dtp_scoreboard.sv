@@ -398,7 +398,7 @@ package dtp_scoreboard_pkg;
             event_index++;
           end
 
-          // Sweep at gap start, current the window's events
+          // Sweep at gap start, after the window's events
           if (s > 0 && frames[s - 1].gap_cycle == c) begin
             sweep_t   record;
             bit [3:0] swept;
@@ -593,7 +593,7 @@ package dtp_scoreboard_pkg;
         string first_reason = "";
         real cut_ns_link = 1.0e30;
 
-        // Link resets previous this sub-frame restart the count
+        // Link resets before this sub-frame restart the count
         while (link_index < link_resets.size() && link_resets[link_index].assert_ns < words[position].time_ns) begin
           while (next_sweep < sweeps.size() && sweeps[next_sweep].start_ns < link_resets[link_index].assert_ns)
             next_sweep++;

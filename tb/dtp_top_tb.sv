@@ -849,7 +849,7 @@ module dtp_top_tb;
     finish("hclk_reset");
   endtask
 
-  // Link reset alone with 500 words stored, core_clk stopped through one (R6)
+  // Link reset alone with 490 words stored, core_clk stopped through one (R6)
   task automatic run_link_reset();
     logic [31:0] value;
     bit          error;
