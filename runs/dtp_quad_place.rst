@@ -10,10 +10,10 @@ dtp_quad placement, runs Q1 to Q3
 ===================
 
 The partition is synthesized from the RTL with the four SRAMs as black boxes
-and placed with ``make quad-place``. Synthesis gives 4,455 cells without the
-SRAMs: 4,309 logic and register cells, 146 buffers that ABC adds for its
+and placed with ``make quad-place``. Synthesis gives 4,477 cells without the
+SRAMs: 4,329 logic and register cells, 146 buffers that ABC adds for its
 fixed load model and two tie cells. There are 1,425 flops, all
-``sg13g2_dfrbpq_1``, and the cell area is 100,260 um2. The floorplan removes
+``sg13g2_dfrbpq_1``, and the cell area is 100,367 um2. The floorplan removes
 the ABC buffers, gives every constant load its own tie cell (2,360 of them,
 most on the SRAMs' unused BIST and mask pins and on the reset pins of flops
 that have no reset), and the scan stage turns every flop into
