@@ -72,8 +72,8 @@ The gap begins with the drain. Gap cycle 0 is the first cycle in which
 in the input pipeline, the bank queues and the bank pipelines for up to 25
 cycles, so the sweep starts at gap cycle 32. The sequencer drives the
 partition ports ``seq_gap`` in gap cycle 0 and ``seq_sweep`` in gap cycle
-32, each for one cycle. Both reach the partition two cycles later through
-the boundary registers.
+32, each for one cycle, from its own registers. Both pass the top's boundary
+register and the partition's input register on their way.
 
 The sweep of a quadrant reads all 1,024 pixel words and writes them back,
 one per cycle, and ends with the last write-back. The sweep length is counted
@@ -226,8 +226,9 @@ banks, and writes each word back a fixed number of cycles later with its
 bins cleared, its new gate and its new state. A read and a write of one bank
 in the same cycle always address different words.
 
-The first read is issued in the cycle after ``seq_sweep`` arrives at the
-partition. A quadrant whose clock is stopped at the gap start is not swept,
+``seq_sweep`` is at the partition port one cycle after the sequencer drives
+it, and the first read address is presented to port A in the next cycle,
+from the partition input register. A quadrant whose clock is stopped at the gap start is not swept,
 and its words keep their bins until the next sweep that it takes part in.
 
 4.5 Tracker arithmetic
@@ -265,9 +266,9 @@ null result 0xFFF0 (range 4095, confidence 0).
 The division is done by ``dtp_divider`` as an 8-bit restoring division with
 one quotient bit per pipeline stage. The tracker latency from the read
 address to the write-back and the result is fixed. The result of pixel p
-leaves on ``res_valid``/``res_data`` in the cycle ``RES_LATENCY`` + p after
-``seq_sweep`` arrives at the partition (``RES_LATENCY`` is a constant of
-``dtp_pkg``).
+is at the ports ``res_valid``/``res_data`` ``RES_LATENCY`` + p cycles after
+the cycle in which ``seq_sweep`` is at the partition port (``RES_LATENCY`` is
+a constant of ``dtp_pkg``).
 
 4.6 Quadrant control and status
 -------------------------------

@@ -21,8 +21,8 @@ module dtp_collector (
   localparam logic [63:0] NULL_WORD = {4{dtp_pkg::NULL_RESULT}};
 
   // Sweep start to pixel 0 in the result register: top boundary register,
-  // partition input register, tracker latency and the result register
-  localparam int LEAD = dtp_pkg::RES_LATENCY + 3;
+  // tracker latency from the partition port, and the result register
+  localparam int LEAD = dtp_pkg::RES_LATENCY + 2;
 
   // ------------------------------------------------------------------
   // Partition boundary registers
