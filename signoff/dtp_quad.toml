@@ -5,5 +5,60 @@
 include = "signoff/dtp_quad.limits.toml"
 design  = "designs/dtp_quad.json"
 
+[files]
+synth = "build/dtp_quad/synth.v"
+odb   = "build/dtp_quad/placed.odb"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dtp_quad_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dtp_quad_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+# Every partition port is registered on both sides, and each side gets half
+# the period. Scan ports keep a quarter of the scan period.
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace every flop before the grid and are stitched after placement"
