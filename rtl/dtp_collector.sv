@@ -91,17 +91,19 @@ module dtp_collector (
   logic        dropping;
   logic        discard;
 
+  logic        discard_word;
   logic        live_word;
   logic        take_word;
   logic        drop_word;
   logic        pad;
 
-  assign live_word  = word_now && !discard && !dropping;
-  assign take_word  = live_word && !skip && !fifo_full;
-  assign drop_word  = live_word && (skip || fifo_full);
-  assign pad        = skip && owed != '0 && !fifo_full;
-  assign fifo_write = take_word || pad;
-  assign fifo_data  = skip ? NULL_WORD : word;
+  assign discard_word = word_now && (discard || link_flush);
+  assign live_word    = word_now && !discard_word && !dropping;
+  assign take_word    = live_word && !skip && !fifo_full;
+  assign drop_word    = live_word && (skip || fifo_full);
+  assign pad          = skip && owed != '0 && !fifo_full;
+  assign fifo_write   = take_word || pad;
+  assign fifo_data    = skip ? NULL_WORD : word;
 
   // A pad write in the sweep start cycle still belongs to the old sub-frame
   logic [10:0] position_next;
@@ -149,14 +151,14 @@ module dtp_collector (
   dtp_counter u_dropped (
     .clk   (clk),
     .rst_n (rst_n),
-    .step  (drop_word || (word_now && dropping && !discard)),
+    .step  (drop_word || (word_now && dropping && !discard_word)),
     .count (count_dropped)
   );
 
   dtp_counter u_discard (
     .clk   (clk),
     .rst_n (rst_n),
-    .step  (word_now && discard),
+    .step  (discard_word),
     .count (count_discard)
   );
 

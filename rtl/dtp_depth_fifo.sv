@@ -100,19 +100,18 @@ module dtp_depth_fifo (
   assign full            = !core_go || write_gray == {~read_gray_seen[9:8], read_gray_seen[7:0]};
   assign write_enable    = write && !full;
 
-  logic link_request_last;
+  // Flag the flush in the very cycle that stops the writes. A flag taken
+  // later leaves cycles in which the collector sees only full and counts
+  // its words as dropped.
+  assign link_flush = core_state == RUN && core_state_next != RUN;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_state        <= FLUSH;
-      write_pointer     <= '0;
-      write_gray        <= '0;
-      link_request_last <= 1'b1;
-      link_flush        <= 1'b0;
+      core_state    <= FLUSH;
+      write_pointer <= '0;
+      write_gray    <= '0;
     end else begin
-      core_state        <= core_state_next;
-      link_request_last <= link_request;
-      link_flush        <= link_request && !link_request_last;
+      core_state <= core_state_next;
       if (!core_go) begin
         write_pointer <= '0;
         write_gray    <= '0;
