@@ -85,6 +85,8 @@ module dtp_regs (
   // Reset requests and crossing-end resets
   // ------------------------------------------------------------------
 
+  logic hresetn_held;
+  logic hclk_request_n;
   logic core_request;
   logic link_request;
   logic hclk_request_core;
@@ -93,6 +95,20 @@ module dtp_regs (
   logic hclk_link_end_rst_n;
   logic core_end_rst_n;
   logic link_end_rst_n;
+
+  // Send the hclk reset to the other domains from a register, because the
+  // input delay of hresetn leaves no time within the crossing bound
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hresetn_held <= 1'b0;
+    end else begin
+      hresetn_held <= 1'b1;
+    end
+  end
+
+  // Pass the pin in test mode, because the register sits on a scan chain
+  // and would set the other domains' request flops while shifting
+  assign hclk_request_n = test_mode ? hresetn : hresetn_held;
 
   dtp_request_sync u_core_request (
     .clk       (hclk),
@@ -111,14 +127,14 @@ module dtp_regs (
   dtp_request_sync u_hclk_request_core (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
-    .request_n (hresetn),
+    .request_n (hclk_request_n),
     .request   (hclk_request_core)
   );
 
   dtp_request_sync u_hclk_request_link (
     .clk       (link_clk),
     .rst_n     (link_rst_n),
-    .request_n (hresetn),
+    .request_n (hclk_request_n),
     .request   (hclk_request_link)
   );
 
