@@ -92,12 +92,15 @@
   "spec": "doc/plan.rst",
   "model": "model/dtp_model.sv",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "dtp_quad"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dtp_top_func.sdc"
+    ]
   },
   "goal": {
     "figure": null,

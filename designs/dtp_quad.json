@@ -70,8 +70,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dtp_quad_func.sdc"
+    ]
   },
   "goal": {
     "figure": null,
