@@ -167,8 +167,50 @@ top-early: $(TOP)/synth.v $(QUAD_VIEWS)
 	signoff run signoff/dtp_top.toml --early $<
 
 # ------------------------------------------------------------------
-# Continuous integration
+# Function and continuous integration
 # ------------------------------------------------------------------
 
-.PHONY: ci
-ci: quad-place quad-check quad-check-bad quad-early top-early
+.PHONY: ci ci-steps quad-function top-function bench-bins5
+
+# Bench, design files and mutants of each level, each in a folder of its own
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+quad-function:
+	signoff run signoff/dtp_quad.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/signoff/dtp_quad.function
+
+top-function:
+	signoff run signoff/dtp_top.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/signoff/dtp_top.function
+
+# Workload with five bins against the model, outside sign-off
+BINS5      := $(BUILD)/bins5
+SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+bench-bins5:
+	mkdir -p $(BINS5)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	    +define+DTP_BINS=5 +define+FUNCTIONAL --top-module dtp_top_tb --Mdir $(BINS5) -o bench \
+	    $(dtp_top_RTL) $(SRAM_MODEL)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	    $(SRAM_MODEL)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    $(CELL_MODEL)/sg13g2_stdcell.v $(CELL_MODEL)/sg13g2_udp.v \
+	    model/dtp_model.sv tb/dtp_scoreboard.sv tb/dtp_top_tb.sv > $(BINS5)/build.log 2>&1
+	$(BINS5)/bench +test=workload +seed=1 +period_ns=8.695 | tee $(BINS5)/run.log
+	grep -qx "BENCH PASS" $(BINS5)/run.log
+	! grep -q "BENCH FAIL" $(BINS5)/run.log
+
+# The steps that CI runs, in order
+CI_STEPS := top-function quad-function bench-bins5 quad-place quad-check quad-check-bad quad-early top-early
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# Every step runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -579,3 +579,133 @@ corner) are met by delay cells.
 
 The drops of the two levels add, so the 3% limit is shared as 2.0% inside
 the partition and 1.0% at the top.
+
+10. Floorplan
+=============
+
+10.1 Partition
+--------------
+
+Each partition is drawn as the north-west copy. Its four SRAMs stand in one
+column along the west edge. From the north they are bank 0's high SRAM (R0,
+pins facing down), bank 0's channel, bank 0's low SRAM (MX, pins facing up),
+a 10 um gap between the backs, and bank 1 in the same order. Each bank
+channel is about 80 um tall and holds that bank's read-data and write
+registers at the SRAM pins. It opens east into the logic region, which holds
+the tracker lane and the quadrant control. The ports sit on the east edge at
+the south end, the end nearest the die centre, grouped by interface.
+
+The core is sized from the synthesized netlist. Scan flops are counted at
+their own size, every constant load gets its own tie cell, and the clock
+tree and repairs add 20%. The core less the SRAMs and their halos is then
+sized for 52% utilization after routing, and the SRAM column fixes the core
+height. The outline of run Q3 is given in the following table.
+
+=================================  ========================
+Item                               Q3
+=================================  ========================
+Die                                913.92 x 1,081.08 um
+Core                               893.76 x 1,058.40 um
+SRAM column                        4 x 685.49 x 219.77 um
+Bank channels                      82.63 um
+Logic region east of the SRAMs     198 um wide
+Placed utilization of free core    46.4%
+=================================  ========================
+
+10.2 Top
+--------
+
+The four partitions sit in a mirrored 2x2 (u_quad0 R0, u_quad1 MY, u_quad2
+MX, u_quad3 R180) on either side of a vertical spine. The two partition rows
+fix the height with a 40 um channel between them, which carries the AHB
+wires from the west edge to the spine. The die is 1.2 times as wide as it is
+tall, and that sets the width of the spine. The spine holds the TDC input at
+the north end, the distributor, sequencer, clock control, registers and
+collector in the middle, and the depth FIFO at the south end. The FIFO's two
+SRAMs stand upright (R90 and R270) with their pins facing a 90 um channel that
+holds the FIFO's pointers, synchronizers, read-data and stream registers, so
+it is not a plain channel. TDC events and core_clk enter at the north edge,
+the depth stream and link_clk leave at the south edge, and AHB-Lite, hclk and
+the test controls enter at the west edge.
+
+The outline of run T1 is given in the following table.
+
+=================================  ========================
+Item                               T1
+=================================  ========================
+Die                                2,699.04 x 2,249.10 um
+Gap between partition rows         41.58 um
+Spine                              830.88 um wide
+FIFO SRAM channel                  89.83 um
+Placed utilization of free core    37.1%
+=================================  ========================
+
+11. Clock and power
+===================
+
+11.1 Clock tree
+---------------
+
+core_clk enters at the centre of the north edge. A balanced trunk runs down
+the spine to the die centre, where an H branches to the four partition clock
+entries, each through its quadrant clock gate placed beside the partition
+pin, and to the top's own leaf trees. The top's leaves are delayed to match
+the partitions' insertion, which is read from the partition's timing view.
+hclk and link_clk have small trees of their own at the register block and
+at the FIFO channel. The budgets are those of section 9.5.
+
+11.2 Power grid
+---------------
+
+Inside a partition the grid is Metal1 rails and vertical TopMetal1 stripes,
+which are also the partition's supply pins. Each SRAM has its supply pins
+upright on Metal4 in two bands, VDD! in the pin band (0 to 47 um from the pin
+edge) and VDDARRAY! in the array band (53 to 220 um), so horizontal Metal5
+straps every 20 um cross every SRAM over both bands and join TopMetal1.
+VDDARRAY! is connected to VDD. The top has Metal1 rails, TopMetal1 stripes
+and horizontal TopMetal2 chip power, which joins each partition's TopMetal1
+pins. Over the upright FIFO SRAMs the supply pins run horizontally, so
+TopMetal1 stripes every 20 um cross both bands of each.
+
+12. Scan
+========
+
+Scan flops replace every flop before the power grid is built, and the chains
+are stitched after placement in placement order. Chains stay inside one
+clock domain, so no chain needs a lockup latch, and no chain ends on a
+synchronizer's first stage. Each partition has two chains (712 and 713 flops
+in run Q3), brought to top-level ports directly. The top has six core_clk
+chains, one hclk chain and one link_clk chain (run T1), all under 1,200
+flops.
+
+13. Verification
+================
+
+The testbench drives the top through its ports and compares every stream
+word with the reference model bit for bit. The model works at the level of
+events, sub-frames and results, keeps the eight bank queues cycle by cycle,
+and learns the design's decision points from ``tdc_window``, ``STATUS`` and
+``QSTAT`` only. The runs are listed in the following table.
+
+===============  ================================================================
+Run              What it shows
+===============  ================================================================
+workload         four events per cycle over uniform pixels, events_per_cycle and
+                 sweep_cycles, activity for power
+stops            20 or more stops of each quadrant at window and gap starts, 20 of
+                 hclk and 20 of link_clk, a quadrant stopped across a core reset
+core_reset       core reset in a window, in a sweep, with words stored, and the
+                 reload of the committed configuration
+hclk_reset       hclk reset after an odd number of commits, first-cycle accesses
+link_reset       link reset with about 490 words stored, with the core clock
+                 stopped through one
+hot_bank         all lanes on one bank, queue overflow and saturated bins
+commit           COMMIT followed at once by configuration writes, COMMIT in a
+                 sweep
+ahb_errors       every ERROR case, reads during and after a core reset
+link_stall       depth_ready low for 8 us in a sweep, phase of the next windows
+link_stop        link_clk stopped for several sub-frames, stream alignment
+===============  ================================================================
+
+A build with ``DTP_BINS`` set to 5 runs the workload against the model
+outside sign-off (``make bench-bins5``).

@@ -19,7 +19,14 @@ foreach block $::env(BLACK_BOXES) {
 }
 
 # Elaborate
-read_slang --top $top {*}$boxes {*}$::env(RTL)
+# DEFINES sets macros such as DTP_BINS for a sizing build.
+set defines {}
+if {[info exists ::env(DEFINES)]} {
+    foreach define $::env(DEFINES) {
+        lappend defines -D $define
+    }
+}
+read_slang --top $top {*}$boxes {*}$defines {*}$::env(RTL)
 hierarchy -check -top $top
 
 # Generic synthesis

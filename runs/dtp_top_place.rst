@@ -2,9 +2,9 @@
 .. dtp_top_place.rst   Top placement and the hresetn crossing
 .. ------------------------------------------------------------------
 
-=========================
-dtp_top placement, run T1
-=========================
+===============================
+dtp_top placement, runs T1, T2
+===============================
 
 1. Design as placed
 ===================
@@ -54,25 +54,38 @@ synchronizers of the core and link domains::
 The bound of a crossing counts from the port, so the external delay alone
 is longer than the 8.0 ns that the limits allow for any set_max_delay. No
 constraint within the locked budgets closes it. The fix lies in the RTL:
-the request should leave from an hclk register that ``hresetn`` clears
-asynchronously and releases on the next hclk edge, so that the crossing
-starts at a register and the port keeps only its hclk paths. Assertion then
-still reaches the other domains at once. The RTL change is open.
+the request now leaves from an hclk register (``u_regs.hresetn_held``) that
+``hresetn`` clears asynchronously and releases on the next hclk edge, so
+the crossing starts at a register and the port keeps only its hclk paths.
+Assertion still reaches the other domains at once. Run T2 is the same flow
+on the RTL with that change and with the fixes of the collector and the
+FIFO flush that the testbench called for.
 
 The figures of the run are given in the following table.
 
-===========================  ==================
-Figure                       T1
-===========================  ==================
-Worst setup slack            -1.729 ns (hresetn)
-Total negative slack         -3.458 ns
-Worst register path          +0.451 ns
-Worst hold slack             -0.028 ns
-===========================  ==================
+===========================  ===================  ===================
+Figure                       T1                   T2
+===========================  ===================  ===================
+Synthesized cells            17,476               17,619
+Placed cells                 23,269               23,461
+Worst setup slack            -1.729 ns (hresetn)  +0.701 ns
+Total negative slack         -3.458 ns            0.000 ns
+Worst register path          +0.451 ns            +0.701 ns
+Worst hold slack             -0.028 ns            -0.071 ns
+===========================  ===================  ===================
 
-The worst register path runs from the TDC input pipeline into the event
-counters of the distributor (``u_event_in.valid_stage[8]`` to
-``u_distributor.g_cause[3].g_quadrant[3].u_count.step_held[1]``).
+In T1 the worst register path ran from the TDC input pipeline into the
+event counters of the distributor. In T2 the counters register their step
+first, and the worst path is the saturating add of one counter::
+
+    Startpoint: u_distributor.g_cause[4].g_quadrant[1].u_count.step_held[0]$_DFF_PN0_
+    Endpoint: u_distributor.g_cause[4].g_quadrant[1].u_count.count[5]$_DFF_PN0_
+                                         7.367   data arrival time
+                                         0.701   slack (MET)
+
+The worst hold miss of T2 is an address pin of a FIFO SRAM (library hold
+0.606 ns against an ideal clock), which the delay cells after the clock
+tree are meant to cover.
 
 3. Open and unchecked
 =====================

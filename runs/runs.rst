@@ -16,14 +16,15 @@ is an estimate until the clock tree and extraction exist. Hold is the worst
 of the slow and fast corners. Area is the standard-cell area and its
 utilization of the core less the macros and their halos.
 
-=====  ========  ============  =======  =======  =======  ========  ====  ===================  =====================
-Run    Level     Stage         WNS ns   TNS ns   Hold ns  Overflow  DRC   Area                 Record
-=====  ========  ============  =======  =======  =======  ========  ====  ===================  =====================
-Q1     dtp_quad  placement     +0.809   0.000    -0.562   not run   none  not measured         dtp_quad_place.rst
-Q2     dtp_quad  placement     +0.761   0.000    -0.570   not run   none  55.8% of free core   dtp_quad_place.rst
-Q3     dtp_quad  placement     +1.133   0.000    -0.559   not run   none  141,207 um2, 46.4%   dtp_quad_place.rst
-T1     dtp_top   placement     -1.729   -3.458   -0.028   not run   none  551,750 um2, 37.1%   dtp_top_place.rst
-=====  ========  ============  =======  =======  =======  ========  ====  ===================  =====================
+=====  ========  ============  =======  =======  =======  ========  =======  ===================  =====================
+Run    Level     Stage         WNS ns   TNS ns   Hold ns  Overflow  DRC      Area                 Record
+=====  ========  ============  =======  =======  =======  ========  =======  ===================  =====================
+Q1     dtp_quad  placement     +0.809   0.000    -0.562   not run   not run  not measured         dtp_quad_place.rst
+Q2     dtp_quad  placement     +0.761   0.000    -0.570   not run   not run  55.8% of free core   dtp_quad_place.rst
+Q3     dtp_quad  placement     +1.133   0.000    -0.559   not run   not run  141,207 um2, 46.4%   dtp_quad_place.rst
+T1     dtp_top   placement     -1.729   -3.458   -0.028   not run   not run  551,750 um2, 37.1%   dtp_top_place.rst
+T2     dtp_top   placement     +0.701   0.000    -0.071   not run   not run  551,988 um2, 37.1%   dtp_top_place.rst
+=====  ========  ============  =======  =======  =======  ========  =======  ===================  =====================
 
 Global routing and the design rule decks have not been run on any level, so
 the overflow and DRC columns hold no figure yet.
