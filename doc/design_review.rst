@@ -15,7 +15,12 @@ a failing case. A second reading of the plan against the requirements added
 findings S1 to S4. Each row gives the failing case, its severity, the fix that
 the specification now carries and the test or run that covers it. A run named
 here is a run of the top-level testbench (tb/) unless another check is named.
-The result column says what that test showed on the design as it stands.
+The result column says what that test showed on the design as it stands,
+in the bench runs of CI and the placement runs Q3 and T2. A partial result
+means that the named check ran in part: the flow's supply check, the early
+sign-off checks or the partition's floorplan check passed, while the
+sign-off checks after routing have not been run. R14 is missed: the top
+synthesizes to 17,619 cells (runs/cell_count.rst).
 
 2. Ordinary operation
 =====================
@@ -25,21 +30,21 @@ The findings on ordinary operation are listed in the following table.
 ====  ==============================================  ========  ===========================================  =====================  ========
 Item  Failing case                                    Severity  Fix                                          Test or run            Result
 ====  ==============================================  ========  ===========================================  =====================  ========
-R1    The window was tied to nothing outside the      serious   The block is the timing master and shows     link_stall             open
+R1    The window was tied to nothing outside the      serious   The block is the timing master and shows     link_stall             pass
       block. An 8 us link stall let a sweep overrun             the window on tdc_window. The timeline
       the gap, and every later window opened late.              never waits. Events are judged by their
                                                                 port cycle (specification 2.1).
-R2    COMMIT followed by a configuration write 20 ns  serious   Writes after COMMIT wait for the core's      commit                 open
+R2    COMMIT followed by a configuration write 20 ns  serious   Writes after COMMIT wait for the core's      commit                 pass
       later could be taken half old and half new.               load. The pending copy becomes active at
       A COMMIT in mid-sweep changed the gain                    the next window start (specification 6.1).
       between pixels.
-R3    The accept rule of a nearly full queue was not  serious   The accept rule is fixed (specification      hot_bank, stops        open
+R3    The accept rule of a nearly full queue was not  serious   The accept rule is fixed (specification      hot_bank, stops        pass
       fixed, and a stop reached the core at an                  3.2) and the model keeps the queues cycle
       unknown cycle, so model and design could                  by cycle. Stops apply only at window and
       count different events.                                   gap starts and are recorded in QSTAT.
-R4    With five bins the middle bin had no half.      minor     The middle bin counts in neither half        workload with BINS=5   open
+R4    With five bins the middle bin had no half.      minor     The middle bin counts in neither half        workload with BINS=5   pass
                                                                 (specification 4.5).                         (make bench-bins5)
-R5    Counting bin increments would report far        minor     events_per_cycle counts events accepted      workload               open
+R5    Counting bin increments would report far        minor     events_per_cycle counts events accepted      workload               pass
       below 4.0 with nothing lost.                              into the queues, from EVENTS.
 ====  ==============================================  ========  ===========================================  =====================  ========
 
@@ -52,20 +57,20 @@ table.
 ====  ==============================================  ========  ===========================================  =====================  ========
 Item  Failing case                                    Severity  Fix                                          Test or run            Result
 ====  ==============================================  ========  ===========================================  =====================  ========
-R6    A link reset with 500 words stored cleared the  serious   A reset of either side flushes both sides,   reset_link             open
+R6    A link reset with 500 words stored cleared the  serious   A reset of either side flushes both sides,   link_reset             pass
       read pointer while the synchronized write                 and neither side runs until it has seen
       pointer still read 600, so stale words were               the other out of reset with its pointer at
       sent again.                                               zero (specification 7.4).
-R7    An hclk reset after an odd number of commits    serious   A reset of either domain resets both ends    reset_hclk,            open
+R7    An hclk reset after an odd number of commits    serious   A reset of either domain resets both ends    hclk_reset,            pass
       made the core see a toggle. A core reset                  of every crossing. A read waiting on a       ahb_errors
       during a read returned stale data with OKAY.              domain in reset ends with ERROR.
-R8    A quadrant stopped across a core reset missed   serious   Every quadrant clock stays on from reset     stops                  open
+R8    A quadrant stopped across a core reset missed   serious   Every quadrant clock stays on from reset     stops                  pass
       most of the init pass.                                    until the init pass ends (specification
                                                                 7.2).
-R9    A core reset in mid-sweep left a short          serious   The link side pads the sub-frame with        reset_core             open
+R9    A core reset in mid-sweep left a short          serious   The link side pads the sub-frame with        core_reset             pass
       sub-frame with no marker, and every later                 counted null words from its own word count
       sub-frame was out of step.                                (specification 7.3).
-R10   The hresetn synchronizer lost the first AHB     serious   hresetn is used as it arrives and timed at   reset_hclk             open
+R10   The hresetn synchronizer lost the first AHB     serious   hresetn is used as it arrives and timed at   hclk_reset             pass
       transfer after reset.                                     the port with the AHB budget.
 ====  ==============================================  ========  ===========================================  =====================  ========
 
@@ -77,17 +82,17 @@ The findings on budgets are listed in the following table.
 ====  ==============================================  ========  ===========================================  =====================  ========
 Item  Failing case                                    Severity  Fix                                          Test or run            Result
 ====  ==============================================  ========  ===========================================  =====================  ========
-R11   VDDARRAY! of every partition SRAM had no        serious   Metal5 straps cross every partition SRAM     flow supply check,     open
+R11   VDDARRAY! of every partition SRAM had no        serious   Metal5 straps cross every partition SRAM     flow supply check,     partial
       strap, because only the pin band was strapped.            over both bands, and the FIFO SRAMs get      signoff grid, lvs, ir
                                                                 TopMetal1 stripes over both bands.
-R12   A 0.5 ns SRAM clock lead used most of the       serious   SRAM clock pins within 0.1 ns of their       flat insertion and     open
+R12   A 0.5 ns SRAM clock lead used most of the       serious   SRAM clock pins within 0.1 ns of their       flat insertion and     not run
       skew limit.                                               registers, SRAM input hold met by delay      skew script
                                                                 cells, skew shared 0.3/0.3/0.2 ns.
-R13   TDC input hold depended on an unstated clock    minor     Port delays count from the mean clock        signoff timing on      open
+R13   TDC input hold depended on an unstated clock    minor     Port delays count from the mean clock        signoff timing on      partial
       reference and failed by 1.1 ns.                           arrival at the port registers.               tdc_* at both corners
-R14   A plain four-write queue took the top to about  minor     Each queue is four single-write banks of     dtp_top cell count at  open
+R14   A plain four-write queue took the top to about  minor     Each queue is four single-write banks of     dtp_top cell count at  missed
       13,150 cells against 12,000.                              four entries.                                first synthesis
-R15   The 90 um FIFO channel could be a plain         minor     The FIFO's pointers, synchronizers and       floorplan check in CI  open
+R15   The 90 um FIFO channel could be a plain         minor     The FIFO's pointers, synchronizers and       floorplan check in CI  partial
       channel, over the 40 um limit.                            registers are placed in it.
 ====  ==============================================  ========  ===========================================  =====================  ========
 
@@ -99,20 +104,20 @@ The findings of the second reading are listed in the following table.
 ====  ==============================================  ========  ===========================================  =====================  ========
 Item  Failing case                                    Severity  Fix                                          Test or run            Result
 ====  ==============================================  ========  ===========================================  =====================  ========
-S1    A reset of one domain, asserted                 serious   The other domain's reset enters each         reset_link,            open
-      asynchronously in the other, cleared a                    crossing end through a reset-request         reset_hclk,
+S1    A reset of one domain, asserted                 serious   The other domain's reset enters each         link_reset,            partial
+      asynchronously in the other, cleared a                    crossing end through a reset-request         hclk_reset,
       crossing end inside the setup window of data              synchronizer and acts on its clock edge. A   signoff crossings
       registers that it does not reset, so a mixed              pending copy is used only when no hclk
       word could leave. An hclk reset during the                reset was seen during its load
       core's load of the configuration gave a                   (specification 6.2, 7.4).
       mixed pending copy.
-S2    Events that met a saturated bin were lost       serious   The bank reports a saturated increment on    hot_bank               open
+S2    Events that met a saturated bin were lost       serious   The bank reports a saturated increment on    hot_bank               pass
       without a count, while EVENTS counted them.               stat_sat and the top counts it in
                                                                 LOST_SAT (specification 4.2).
-S3    A link stop of many sub-frames built an         serious   Only the sub-frame already begun is padded.  long_link_stop         open
+S3    A link stop of many sub-frames built an         serious   Only the sub-frame already begun is padded.  link_stop              pass
       unbounded backlog of null words and lost the              Later sweeps are skipped and counted while
       stream's word alignment.                                  the padding lasts (specification 5.2).
-S4    The configuration after a core reset alone was  serious   The committed copy is kept in the hclk       reset_core             open
+S4    The configuration after a core reset alone was  serious   The committed copy is kept in the hclk       core_reset             pass
       not defined, and an uncommitted register value            domain and reloaded after every core reset
       could become active.                                      before the first window (specification
                                                                 6.3).
