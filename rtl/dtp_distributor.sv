@@ -35,8 +35,8 @@ module dtp_distributor (
   logic [LANES-1:0][1:0]       lane_quadrant;
   logic [LANES-1:0][ENTRY-1:0] lane_entry;
   logic [LANES-1:0][1:0]       lane_rank;
-  logic [QUEUES-1:0][LANES-1:0] match;
-  logic [QUEUES-1:0][2:0]       match_count;
+  logic [QUEUES*LANES-1:0]     match;
+  logic [QUEUES-1:0][2:0]      match_count;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -48,8 +48,8 @@ module dtp_distributor (
     for (int q = 0; q < QUEUES; q++) begin
       match_count[q] = '0;
       for (int k = 0; k < LANES; k++) begin
-        match[q][k]     = lane_valid[k] && lane_queue[k] == 3'(q);
-        match_count[q] += 3'(match[q][k]);
+        match[LANES*q + k] = lane_valid[k] && lane_queue[k] == 3'(q);
+        match_count[q]    += 3'(match[LANES*q + k]);
       end
     end
 
@@ -66,27 +66,28 @@ module dtp_distributor (
   // Accept rule
   // ------------------------------------------------------------------
 
-  logic [QUEUES-1:0][4:0] occupancy;
-  logic [QUEUES-1:0][3:0] write_pointer;
-  logic [QUEUES-1:0][3:0] read_pointer;
-  logic [QUEUES-1:0]      not_empty;
-  logic [QUEUES-1:0][3:0] take;
-  logic [QUEUES-1:0][2:0] accepted;
-  logic [LANES-1:0]       lane_accept;
+  logic [QUEUES-1:0][4:0]  occupancy;
+  logic [QUEUES-1:0][3:0]  write_pointer;
+  logic [QUEUES-1:0][3:0]  read_pointer;
+  logic [QUEUES-1:0]       not_empty;
+  logic [QUEUES*BANKS-1:0] take;
+  logic [QUEUES-1:0][2:0]  accepted;
+  logic [LANES-1:0]        lane_accept;
 
-  // Rank r of queue q is accepted when take[q][r] is high, a thermometer code
+  // Rank r of queue q is accepted when take[BANKS*q + r] is high, a
+  // thermometer code
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       not_empty[q] = occupancy[q] != '0;
       accepted[q]  = '0;
       for (int r = 0; r < BANKS; r++) begin
-        take[q][r]   = lane_window && !lane_stopped[q/2] && match_count[q] > 3'(r) && occupancy[q] < 5'(DEPTH - r);
-        accepted[q] += 3'(take[q][r]);
+        take[BANKS*q + r] = lane_window && !lane_stopped[q/2] && match_count[q] > 3'(r) && occupancy[q] < 5'(DEPTH - r);
+        accepted[q]      += 3'(take[BANKS*q + r]);
       end
     end
 
     for (int k = 0; k < LANES; k++) begin
-      lane_accept[k] = lane_valid[k] && take[lane_queue[k]][lane_rank[k]];
+      lane_accept[k] = lane_valid[k] && take[BANKS*lane_queue[k] + lane_rank[k]];
     end
   end
 
@@ -110,10 +111,10 @@ module dtp_distributor (
 
   // The event of rank r goes to bank (write pointer + r) mod 4, so each bank
   // takes at most one event a cycle and needs a single lane select.
-  logic [QUEUES-1:0][BANKS-1:0]            bank_write;
-  logic [QUEUES-1:0][BANKS-1:0][1:0]       bank_slot;
-  logic [QUEUES-1:0][BANKS-1:0][1:0]       bank_lane;
-  logic [QUEUES-1:0][BANKS-1:0][ENTRY-1:0] bank_data;
+  logic [QUEUES*BANKS-1:0]            bank_write;
+  logic [QUEUES*BANKS-1:0][1:0]       bank_slot;
+  logic [QUEUES*BANKS-1:0][1:0]       bank_lane;
+  logic [QUEUES*BANKS-1:0][ENTRY-1:0] bank_data;
 
   // Lane of the event with a given rank
   function automatic logic [1:0] lane_of_rank(input logic [LANES-1:0] lanes, input logic [1:0] rank);
@@ -133,21 +134,21 @@ module dtp_distributor (
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_write[q][b] = take[q][2'(b - write_pointer[q][1:0])];
-        bank_slot[q][b]  = write_pointer[q][3:2] + 2'(b < write_pointer[q][1:0]);
-        bank_lane[q][b]  = lane_of_rank(match[q], 2'(b - write_pointer[q][1:0]));
-        bank_data[q][b]  = lane_entry[bank_lane[q][b]];
+        bank_write[BANKS*q + b] = take[BANKS*q + 2'(b - 2'(write_pointer[q]))];
+        bank_slot[BANKS*q + b]  = 2'(write_pointer[q] >> 2) + 2'(b < 2'(write_pointer[q]));
+        bank_lane[BANKS*q + b]  = lane_of_rank(match[LANES*q +: LANES], 2'(b - 2'(write_pointer[q])));
+        bank_data[BANKS*q + b]  = lane_entry[bank_lane[BANKS*q + b]];
       end
     end
   end
 
-  logic [QUEUES-1:0][DEPTH-1:0][ENTRY-1:0] entry;
+  logic [QUEUES*DEPTH-1:0][ENTRY-1:0] entry;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (bank_write[q][i % BANKS] && bank_slot[q][i % BANKS] == 2'(i / BANKS)) begin
-          entry[q][i] <= bank_data[q][i % BANKS];
+        if (bank_write[BANKS*q + i % BANKS] && bank_slot[BANKS*q + i % BANKS] == 2'(i / BANKS)) begin
+          entry[DEPTH*q + i] <= bank_data[BANKS*q + i % BANKS];
         end
       end
     end
@@ -167,7 +168,7 @@ module dtp_distributor (
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      {evt_addr[9*q +: 9], evt_time[12*q +: 12]} <= entry[q][read_pointer[q]];
+      {evt_addr[9*q +: 9], evt_time[12*q +: 12]} <= entry[DEPTH*q + read_pointer[q]];
     end
   end
 
