@@ -29,11 +29,13 @@ module dtp_divider #(
   logic [DIVISOR_WIDTH-1:0]  divisor_q [QUOTIENT_WIDTH+1];
   logic [SIDE_WIDTH-1:0]     side      [QUOTIENT_WIDTH+1];
 
-  assign valid[0]     = in_valid;
-  assign remainder[0] = DIVISOR_WIDTH'(dividend >> QUOTIENT_WIDTH);
-  assign shifter[0]   = dividend[QUOTIENT_WIDTH-1:0];
-  assign divisor_q[0] = divisor;
-  assign side[0]      = in_side;
+  always_comb begin
+    valid[0]     = in_valid;
+    remainder[0] = DIVISOR_WIDTH'(dividend >> QUOTIENT_WIDTH);
+    shifter[0]   = dividend[QUOTIENT_WIDTH-1:0];
+    divisor_q[0] = divisor;
+    side[0]      = in_side;
+  end
 
   for (genvar k = 0; k < QUOTIENT_WIDTH; k++) begin : gen_stage
     logic [DIVISOR_WIDTH:0]   trial;
