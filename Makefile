@@ -214,3 +214,6 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The project's own sign-off checks
+include scripts/checks.mk

@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# checks.mk   The project's own sign-off checks
+# ------------------------------------------------------------------
+
+CHECKS ?= $(BUILD)/checks
+
+KIT_MODELS := $(SRAM_MODEL)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(CELL_MODEL)/sg13g2_stdcell.v $(CELL_MODEL)/sg13g2_udp.v
+
+.PHONY: four-state four-state-bad
+
+# ------------------------------------------------------------------
+# Four-state simulation of the top RTL
+# ------------------------------------------------------------------
+
+FOUR_STATE_RTL ?= $(dtp_top_RTL)
+FOUR_STATE_OUT ?= $(CHECKS)/four_state
+
+four-state:
+	mkdir -p $(FOUR_STATE_OUT)
+	iverilog -g2012 -o $(FOUR_STATE_OUT)/bench.vvp -s four_state_tb \
+	    $(FOUR_STATE_RTL) $(KIT_MODELS) scripts/four_state_tb.sv > $(FOUR_STATE_OUT)/build.log 2>&1
+	timeout 600 vvp -n $(FOUR_STATE_OUT)/bench.vvp | tee $(FOUR_STATE_OUT)/run.log
+	grep -q "^PASS four-state" $(FOUR_STATE_OUT)/run.log
+
+# A reset synchronizer without its reset leaves the core and link domains unknown
+four-state-bad:
+	rm -rf $(CHECKS)/four_state_bad
+	mkdir -p $(CHECKS)/four_state_bad
+	cp --parents $(dtp_top_RTL) $(CHECKS)/four_state_bad
+	patch -s -d $(CHECKS)/four_state_bad -p1 < tests/cases/four_state_bad.patch
+	! $(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(CHECKS)/four_state_bad \
+	    FOUR_STATE_RTL="$(addprefix $(CHECKS)/four_state_bad/,$(dtp_top_RTL))" > $(CHECKS)/four_state_bad.log 2>&1
+	grep -q "^FAIL four-state: [1-9][0-9]* of" $(CHECKS)/four_state_bad/run.log
+	@echo "unknown outputs caught"
