@@ -90,6 +90,7 @@ package dtp_model_pkg;
 
     counters_t   count [4];
     int unsigned occupancy[8];
+    longint      queue_full[8];
 
     // Core reset and init pass
     function void reset();
@@ -102,7 +103,10 @@ package dtp_model_pkg;
         end
         count[q] = '{0, 0, 0, 0, 0};
       end
-      for (int i = 0; i < 8; i++) occupancy[i] = 0;
+      for (int i = 0; i < 8; i++) begin
+        occupancy[i]  = 0;
+        queue_full[i] = 0;
+      end
     endfunction
 
     // Bank update of one accepted event
@@ -138,6 +142,7 @@ package dtp_model_pkg;
           count[q].lost_stop = saturated_add(count[q].lost_stop, 1);
         end else if (taken[i] >= free_entries[i]) begin
           count[q].lost_full = saturated_add(count[q].lost_full, 1);
+          queue_full[i]++;
         end else begin
           taken[i]++;
           count[q].events = saturated_add(count[q].events, 1);

@@ -53,6 +53,21 @@ package dtp_scoreboard_pkg;
   // word is formed can lose them to a core reset without a count.
   localparam int FIFO_EXPOSURE  = 700;
 
+  // Sweep length of every swept quadrant, and the gap cycle by which
+  // SWEEP_LEN shows it
+  localparam int SWEEP_CYCLES   = DRAIN + 1 + PIXELS - 1 + RES_LATENCY;
+  localparam int SWEEP_SHOWN    = FIRST_RESULT + PIXELS + 8;
+
+  // Core cycles from the first core_clk edge with the reset released to the
+  // first window, when the reload beats the init pass
+  localparam int FIRST_WINDOW   = 550;
+
+  // Commit load check, in core cycles from the end of the COMMIT data phase.
+  // An hclk reset before LOAD_DROP always drops the load, one after
+  // LOAD_KEEP never does, and the bench keeps out of the span between.
+  localparam int LOAD_DROP      = 3;
+  localparam int LOAD_KEEP      = 6;
+
   typedef struct {
     longint cycle;
     event_t lane;
@@ -92,8 +107,14 @@ package dtp_scoreboard_pkg;
   } word_t;
 
   typedef struct {
+    real from_ns;
+    real to_ns;
+  } span_t;
+
+  typedef struct {
     int          epoch;
     int          subframe;
+    bit   [3:0]  swept;
     real         start_ns;
     real         cutoff_ns;
     bit          complete;
@@ -123,6 +144,7 @@ package dtp_scoreboard_pkg;
     commit_t       commits[$];
     reset_t        core_resets[$];
     reset_t        link_resets[$];
+    span_t         hclk_idle[$];
     word_t         words[$];
 
     // Results
@@ -138,6 +160,7 @@ package dtp_scoreboard_pkg;
     longint        discard_high;
     int            last_epoch_sweeps;
     bit            stream_done;
+    longint        queue_losses[8];
 
     function new(real period);
       core_period = period;
@@ -347,6 +370,7 @@ package dtp_scoreboard_pkg;
         end
         if (init < INIT_CYCLES)
           fail($sformatf("epoch %0d first window %0d cycles current reset release, under the init pass", e, init));
+        check_first_window(e, first, frames[0].window_cycle);
       end
       foreach (frames[i]) begin
         int s = i + 1;
@@ -405,6 +429,7 @@ package dtp_scoreboard_pkg;
             for (int q = 0; q < 4; q++) swept[q] = !stopped_after(change_key[q], change_value[q], 2 * s + 1);
             record.epoch     = e;
             record.subframe  = s;
+            record.swept     = swept;
             record.start_ns  = cycle_time[c];
             record.cutoff_ns = cycle_time[c] + (FIRST_RESULT + PIXELS + FIFO_EXPOSURE) * core_period;
             record.complete  = to_ns > cycle_time[c] + (FIRST_RESULT + PIXELS + 8) * core_period;
@@ -450,6 +475,138 @@ package dtp_scoreboard_pkg;
       end
 
       final_count = model.count;
+      foreach (queue_losses[i]) queue_losses[i] += model.queue_full[i];
+    endfunction
+
+    // Edges from the first core_clk edge after the release to the first
+    // window. The rising edge of cycle c lies half a period before its log
+    // time. Only a release clear of an edge, with hclk running and out of
+    // reset until the window, has its reload well inside the init pass.
+    function void check_first_window(int e, longint first, longint window_cycle);
+      real    release_ns = core_resets[e].release_ns;
+      real    window_ns  = cycle_time[window_cycle];
+      longint rise       = -1;
+      real    rise_ns;
+      bit     clean;
+      int     edges;
+
+      for (longint c = first; c <= window_cycle; c++) begin
+        if (cycle_time[c] - core_period / 2 > release_ns) begin
+          rise = c;
+          break;
+        end
+      end
+      if (rise < 0) return;
+      rise_ns = cycle_time[rise] - core_period / 2;
+      clean   = rise_ns - release_ns > 0.1 && release_ns - (rise_ns - core_period) > 0.1;
+      foreach (hclk_idle[i]) begin
+        if (hclk_idle[i].from_ns < window_ns && hclk_idle[i].to_ns > release_ns - 50.0) clean = 0;
+      end
+      edges = window_cycle - rise;
+      if (!clean) $display("epoch %0d first window %0d cycles after the reset release, not judged", e, edges);
+      else $display("epoch %0d first window %0d cycles after the reset release", e, edges);
+      if (clean && edges != FIRST_WINDOW)
+        fail($sformatf("epoch %0d first window %0d cycles after the reset release, expected %0d", e, edges,
+                       FIRST_WINDOW));
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Sweep lengths
+    // ------------------------------------------------------------------
+
+    function bit sweep_length_read(read_t r);
+      return !r.error && r.address >= ADDR_SWEEP_LEN && r.address < ADDR_DROPPED
+          && (r.address & 12'h01F) == (ADDR_SWEEP_LEN & 12'h01F);
+    endfunction
+
+    function bit hclk_reset_during(real from_ns, real to_ns);
+      foreach (commits[i]) begin
+        if (!commits[i].commit && commits[i].time_ns >= from_ns && commits[i].time_ns < to_ns) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Every read of SWEEP_LENq outside a sweep of q gives 0 before the
+    // epoch's first sweep of q and SWEEP_CYCLES after it. Every complete
+    // sweep is read before the quadrant's next sweep starts.
+    function void check_sweep_lengths(int e);
+      real from_ns = core_resets[e].release_ns;
+      real to_ns   = epoch_end(e);
+
+      foreach (reads[r]) begin
+        int  q;
+        bit  done     = 0;
+        bit  started  = 0;
+        bit  sweeping = 0;
+        if (!sweep_length_read(reads[r]) || reads[r].request <= from_ns || reads[r].reply >= to_ns) continue;
+        q = (reads[r].address >> 5) & 3;
+        foreach (sweeps[c]) begin
+          real start_ns = sweeps[c].start_ns;
+          real shown_ns = start_ns + SWEEP_SHOWN * core_period;
+          if (sweeps[c].epoch != e || !sweeps[c].swept[q]) continue;
+          if (start_ns < reads[r].reply && shown_ns > reads[r].request - 4 * core_period) sweeping = 1;
+          if (shown_ns < reads[r].request - 4 * core_period) done = 1;
+          if (start_ns < reads[r].reply) started = 1;
+        end
+        if (reads[r].value != 0 && reads[r].value != SWEEP_CYCLES || sweeping) begin
+          if (reads[r].value[31:11] != 0)
+            fail($sformatf("epoch %0d SWEEP_LEN%0d reads %h", e, q, reads[r].value));
+          else if (!sweeping)
+            fail($sformatf("epoch %0d SWEEP_LEN%0d read %0d at %0.1f ns, a sweep takes %0d", e, q, reads[r].value,
+                           reads[r].request, SWEEP_CYCLES));
+          continue;
+        end
+        if (done && reads[r].value != SWEEP_CYCLES)
+          fail($sformatf("epoch %0d SWEEP_LEN%0d read %0d at %0.1f ns after a sweep of %0d cycles", e, q,
+                         reads[r].value, reads[r].request, SWEEP_CYCLES));
+        if (!started && reads[r].value != 0)
+          fail($sformatf("epoch %0d SWEEP_LEN%0d read %0d at %0.1f ns before the first sweep", e, q,
+                         reads[r].value, reads[r].request));
+      end
+
+      foreach (sweeps[c]) begin
+        if (sweeps[c].epoch != e || !sweeps[c].complete) continue;
+        for (int q = 0; q < 4; q++) begin
+          real shown_ns = sweeps[c].start_ns + SWEEP_SHOWN * core_period;
+          real until_ns = to_ns;
+          bit  read     = 0;
+          if (!sweeps[c].swept[q]) continue;
+          for (int n = c + 1; n < sweeps.size(); n++) begin
+            if (sweeps[n].epoch == e && sweeps[n].swept[q]) begin
+              until_ns = sweeps[n].start_ns;
+              break;
+            end
+          end
+          if (until_ns >= to_ns && to_ns < shown_ns + 400 * core_period || hclk_reset_during(shown_ns, until_ns))
+            continue;
+          foreach (reads[r]) begin
+            if (sweep_length_read(reads[r]) && ((reads[r].address >> 5) & 3) == q
+                && reads[r].request > shown_ns && reads[r].reply < until_ns)
+              read = 1;
+          end
+          if (!read)
+            fail($sformatf("epoch %0d SWEEP_LEN%0d not read after the sweep of sub-frame %0d", e, q,
+                           sweeps[c].subframe));
+        end
+      end
+    endfunction
+
+    // A COMMIT whose load an hclk reset cuts is never taken
+    function void drop_cut_loads(real hclk_period);
+      for (int i = 0; i + 1 < commits.size(); i++) begin
+        real offered_ns = commits[i].time_ns + hclk_period / 2;
+        real cut_ns     = commits[i + 1].time_ns - offered_ns;
+        if (!commits[i].commit || commits[i + 1].commit || cut_ns > 50 * core_period) continue;
+        if (cut_ns > LOAD_KEEP * core_period) begin
+          $display("COMMIT at %0.1f ns, hclk reset %0.1f ns after the offer, load kept", commits[i].time_ns, cut_ns);
+          continue;
+        end
+        $display("COMMIT at %0.1f ns, hclk reset %0.1f ns after the offer, load dropped", commits[i].time_ns, cut_ns);
+        if (cut_ns > LOAD_DROP * core_period)
+          fail($sformatf("hclk reset %0.1f ns after COMMIT at %0.1f ns, too close to resolve", cut_ns,
+                         commits[i].time_ns));
+        commits[i].commit = 0;
+      end
     endfunction
 
     function bit stopped_after(int keys[$], bit values[$], int key);
@@ -694,7 +851,9 @@ package dtp_scoreboard_pkg;
 
     function void evaluate(real hclk_period);
       epoch_count = core_resets.size();
+      drop_cut_loads(hclk_period);
       foreach (core_resets[e]) check_epoch(e);
+      foreach (core_resets[e]) check_sweep_lengths(e);
       check_read_responses(hclk_period);
       check_stream();
       expect_discards();

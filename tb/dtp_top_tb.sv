@@ -147,7 +147,7 @@ module dtp_top_tb;
   // TDC traffic
   // ------------------------------------------------------------------
 
-  typedef enum int {TRAFFIC_OFF, TRAFFIC_WORKLOAD, TRAFFIC_SUBSET, TRAFFIC_HOT} traffic_t;
+  typedef enum int {TRAFFIC_OFF, TRAFFIC_WORKLOAD, TRAFFIC_SUBSET, TRAFFIC_HOT, TRAFFIC_QUEUES} traffic_t;
 
   traffic_t    traffic       = TRAFFIC_OFF;
   int unsigned lane_percent  = 100;
@@ -155,9 +155,26 @@ module dtp_top_tb;
   int unsigned hot_pixels[$];
   int unsigned hot_lanes     = 4;
   int unsigned hot_stamp     = 0;
+  int unsigned hot_spread    = 12;
+  int unsigned queue_span    = 100;
+  int unsigned queue_pixels[8][16];
+  int unsigned stamp_span    = 96;
   int unsigned target[4096];
 
+  // Sixteen pixels of each bank queue 2q+b, quadrant q and column parity b.
+  // Rows 0, 1 and 63 are left to the hot pixels.
+  function automatic void place_queue_pixels();
+    for (int i = 0; i < 8; i++) begin
+      for (int n = 0; n < 16; n++) begin
+        int unsigned row    = 32 * (i >> 2) + 2 + random32() % 29;
+        int unsigned column = 32 * ((i >> 1) & 1) + 2 * (random32() % 16) + (i & 1);
+        queue_pixels[i][n] = 64 * row + column;
+      end
+    end
+  endfunction
+
   function automatic void place_targets(int unsigned span);
+    stamp_span = span;
     foreach (target[p]) begin
       if (random32() % 100 < 80) target[p] = pick(span / 8, span * 7 / 8);
       else target[p] = random32() % 4096;
@@ -188,11 +205,20 @@ module dtp_top_tb;
           p        = p % 4096;
           t        = stamp_of(p);
         end
+        // One queue at a time from lanes 1 to 3, and lane 0 mostly elsewhere,
+        // so a queue entry overwritten from lane 0 changes a count
+        TRAFFIC_QUEUES: begin
+          int unsigned hot_queue = (phase_cycles / queue_span) % 8;
+          valid[k] = k > 0 || random32() % 100 < 70;
+          if (k > 0 || random32() % 100 < 30) p = queue_pixels[hot_queue][random32() % 16];
+          else p = random32() % 4096;
+          t = k > 0 ? random32() % stamp_span : stamp_of(p);
+        end
         TRAFFIC_HOT: begin
           if (k < hot_lanes) begin
             valid[k] = 1;
             p        = hot_pixels[random32() % hot_pixels.size()];
-            t        = (hot_stamp + random32() % 12) & 12'hFFF;
+            t        = (hot_stamp + random32() % hot_spread) & 12'hFFF;
           end else begin
             valid[k] = random32() % 2;
             p        = random32() % 4096;
@@ -304,6 +330,12 @@ module dtp_top_tb;
   int          stops_seen[4];
   int          core_reset_on_wait = 0;
 
+  // One transfer at a time. A background transfer also keeps out of resets
+  // and of sequences whose accesses must follow one another at once.
+  bit          bus_busy  = 0;
+  bit          bus_held  = 0;
+  bit          core_held = 0;
+
   function automatic logic [31:0] mask_of(logic [11:0] address);
     case (address)
       ADDR_CTRL:        return 32'h0000_0003;
@@ -331,10 +363,12 @@ module dtp_top_tb;
 
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, output logic [31:0] read_data, output bit error,
-                              output int waits, input bit logged = 1);
+                              output int waits, input bit logged = 1, input bit background = 0);
     real request;
     bit  first_error = 0;
 
+    while (bus_busy || background && (bus_held || core_held || hresetn !== 1'b1)) @(negedge hclk);
+    bus_busy = 1;
     if ($realtime != ahb_free_at) @(negedge hclk);
     hsel   = 1;
     haddr  = address;
@@ -351,7 +385,7 @@ module dtp_top_tb;
     while (hreadyout !== 1'b1) begin
       if (hresp === 1'b1) first_error = 1;
       else if (first_error) fail($sformatf("ERROR response of %h dropped before its second cycle", address));
-      if (core_reset_on_wait > 0 && waits == 0) begin
+      if (core_reset_on_wait > 0 && waits == 0 && !background) begin
         core_reset_on_wait--;
         core_reset_assert();
       end
@@ -367,6 +401,7 @@ module dtp_top_tb;
     if (!error && first_error) fail($sformatf("ERROR response of %h ended OKAY", address));
     read_data = hrdata;
     ahb_free_at = $realtime;
+    bus_busy = 0;
     if (trace) $display("%0.1f ns %s %h %h%s, %0d waits", $realtime, write ? "write" : "read", address,
                         write ? data : read_data, error ? " ERROR" : "", waits);
     if (!write && logged) log.reads.push_back('{request, now(), address, read_data, error});
@@ -391,7 +426,7 @@ module dtp_top_tb;
         // The register takes the write on the hclk edge that ends the data phase
         #(hclk_period / 2 + 0.05);
         if (data[0] && !shadow[1][0]) core_reset_record();
-        if (!data[0] && shadow[1][0]) core_release_record();
+        if (!data[0] && shadow[1][0]) core_release_record($realtime - 0.05);
         if (data[1] && !shadow[1][1]) link_reset_record();
         if (!data[1] && shadow[1][1]) log.link_resets[$].release_ns = $realtime;
       end
@@ -449,11 +484,13 @@ module dtp_top_tb;
     phase_cycles = 0;
     status_seen  = 0;
     stop_applied = 0;
+    core_held    = 1;
     foreach (qstat_seen[q]) qstat_seen[q] = 0;
   endfunction
 
-  function automatic void core_release_record();
-    log.core_resets[$].release_ns = $realtime;
+  function automatic void core_release_record(real release_ns = -1.0);
+    log.core_resets[$].release_ns = release_ns < 0.0 ? $realtime : release_ns;
+    core_held = 0;
   endfunction
 
   function automatic void link_reset_record();
@@ -467,7 +504,14 @@ module dtp_top_tb;
     core_reset_record();
   endtask
 
+  real core_rise_ns = 0.0;
+
+  always @(posedge core_clk) core_rise_ns = $realtime;
+
+  // Keep the release 0.2 ns or more off a core_clk edge, so that the first
+  // edge to see it is known
   task automatic core_reset_release();
+    if ($realtime - core_rise_ns < 0.2 || core_rise_ns + core_period - $realtime < 0.2) #(0.4);
     core_rst_n = 1;
     core_release_record();
   endtask
@@ -491,19 +535,24 @@ module dtp_top_tb;
     log.link_resets[$].release_ns = $realtime;
   endtask
 
-  task automatic hclk_reset_assert();
-    #(pick(0, 19000) * 0.001);
+  // The bus stays held until the release, for the first access after it
+  task automatic hclk_reset_assert(real delay_ns = -1.0);
+    hold_bus();
+    #(delay_ns < 0.0 ? pick(0, 19000) * 0.001 : delay_ns);
     hresetn = 0;
     reset_shadow();
     ahb_free_at = -1.0;
     log.stop_requests.push_back('{now(), 4'h0});
     log.commits.push_back('{now(), config_reset(), 0});
+    log.hclk_idle.push_back('{now(), 1.0e30});
   endtask
 
   task automatic hclk_reset_release();
     @(negedge hclk);
     hresetn = 1;
     ahb_free_at = $realtime;
+    bus_held = 0;
+    log.hclk_idle[$].to_ns = $realtime;
   endtask
 
   // ------------------------------------------------------------------
@@ -538,6 +587,32 @@ module dtp_top_tb;
     bit [3:0] changed = value ^ stop_applied;
     write_register(ADDR_QUAD_STOP, {28'h0, value});
     if (wait_applied) wait_stop_applied(changed);
+  endtask
+
+  // SWEEP_LEN of every quadrant once each sweep has ended
+  task automatic read_sweep_lengths();
+    forever begin
+      wait_gap_start();
+      fork
+        read_after_sweep(epoch);
+      join_none
+    end
+  endtask
+
+  task automatic read_after_sweep(int sweep_epoch);
+    wait_core(SWEEP_SHOWN + 1);
+    if (epoch != sweep_epoch) return;
+    for (int q = 0; q < 4; q++) begin
+      logic [31:0] data;
+      bit          error;
+      int          waits;
+      ahb_transfer(0, ADDR_SWEEP_LEN + 32 * q, 32'h0, 3'b010, data, error, waits, 1, 1);
+    end
+  endtask
+
+  task automatic hold_bus();
+    bus_held = 1;
+    while (bus_busy) @(negedge hclk);
   endtask
 
   task automatic wait_commit_applied();
@@ -594,6 +669,8 @@ module dtp_top_tb;
   task automatic start(config_t c);
     log.core_resets.push_back('{0.0, 1.0e30, 0.0});
     log.link_resets.push_back('{0.0, 1.0e30, 0.0});
+    log.hclk_idle.push_back('{0.0, 1.0e30});
+    core_held = 1;
     reset_shadow();
     place_targets(BINS << c.bin_shift);
     repeat (4) @(negedge hclk);
@@ -663,6 +740,13 @@ module dtp_top_tb;
       if (counter[q][5] > longest) longest = counter[q][5];
     end
 
+    if (name == "hot_bank") begin
+      foreach (log.queue_losses[i]) begin
+        $display("queue %0d lost %0d events to a full queue", i, log.queue_losses[i]);
+        if (log.queue_losses[i] == 0) fail($sformatf("queue %0d never overflowed", i));
+      end
+    end
+
     if (name == "workload") begin
       longint accepted = 0;
       for (int q = 0; q < 4; q++) accepted += counter[q][0];
@@ -721,8 +805,10 @@ module dtp_top_tb;
         for (int i = 0; i < 20 && !done; i++) begin
           #(pick(8000, 18000) * 1.0);
           hclk_running = 0;
+          log.hclk_idle.push_back('{now(), 1.0e30});
           #(pick(30, 800) * 1.0 + pick(0, 999) * 0.001);
           hclk_running = 1;
+          log.hclk_idle[$].to_ns = now();
         end
       end
       begin
@@ -846,6 +932,24 @@ module dtp_top_tb;
     wait_core(100);
     core_reset_pulse(20);
     wait_subframes(1);
+
+    // hclk reset with a commit offer outstanding, then a plain commit. A
+    // reset inside the load check drops the load, a later one keeps it.
+    for (int i = 0; i < 4; i++) begin
+      bit cut_early = i % 2 == 0;
+      wait_window_start();
+      wait_core(pick(20, 150));
+      write_config(make_config(450 + 10 * i, 1100 + i, 5, 8 + i, 3, 2));
+      write_register(ADDR_COMMIT, 32'h1);
+      hclk_reset_assert(hclk_period / 2 + (cut_early ? pick(10000, 25000) : pick(80000, 300000)) * 0.001);
+      repeat (3) @(negedge hclk);
+      hclk_reset_release();
+      if (!cut_early) wait_commit_applied();
+      wait_subframes(1);
+      read_quiet(ADDR_STATUS);
+      commit(make_config(600 + 10 * i, 1110 + i, 6, 6 + i, 2, 3));
+      wait_subframes(1);
+    end
     finish("hclk_reset");
   endtask
 
@@ -860,6 +964,7 @@ module dtp_top_tb;
     wait_gap_start();
     ready_held_low = 1;
     wait_core(DRAIN + RES_LATENCY + 490);
+    hold_bus();
     fork
       link_reset_pulse(20);
       begin
@@ -870,6 +975,7 @@ module dtp_top_tb;
         read_quiet(ADDR_DROPPED);
       end
     join
+    bus_held = 0;
     read_quiet(ADDR_DROPPED);
     ready_held_low = 0;
     read_register(ADDR_PAD, value, error);
@@ -898,22 +1004,36 @@ module dtp_top_tb;
     finish("link_reset");
   endtask
 
-  // All lanes on one bank, queue overflow and saturated bins (R3)
+  // Every queue to overflow in turn, all lanes on one bank, saturated bins (R3)
   task automatic run_hot_bank();
     start(make_config(1000, 1100, 4, 8, 3, 8));
-    hot_pixels = '{12'h000, 12'h002, 12'h044};
-    hot_stamp  = 36;
-    traffic = TRAFFIC_HOT;
+    place_queue_pixels();
+    queue_span = 1000 / 8;
+    traffic = TRAFFIC_QUEUES;
     wait_window_start();
+
+    // Hot stamps sit in bin 2 of a gate that moved one window per sweep
+    wait_gap_start();
+    hot_pixels = '{12'h000, 12'h002, 12'h044};
+    hot_stamp  = 96 + 36;
+    traffic = TRAFFIC_HOT;
 
     wait_gap_start();
     hot_pixels = '{12'hFFF};
-    hot_stamp  = 96 + 36;
+    hot_stamp  = 192 + 36;
 
     wait_gap_start();
     hot_pixels = '{12'h020, 12'h022, 12'h060, 12'h062};
     hot_lanes  = 2;
-    hot_stamp  = 192 + 36;
+    hot_stamp  = 288 + 36;
+
+    // Bin 3 past 128 and bin 2 about half of it, in both banks of quadrant
+    // 0, so the sweep divides by a sum above 256
+    wait_gap_start();
+    hot_pixels = '{12'h006, 12'h008, 12'h04A, 12'h007, 12'h009, 12'h04B};
+    hot_lanes  = 4;
+    hot_stamp  = 384 + 32;
+    hot_spread = 48;
     wait_window_start();
     finish("hot_bank");
   endtask
@@ -1032,6 +1152,7 @@ module dtp_top_tb;
     wait_subframes(2);
 
     // PAD_WORDS in a link reset
+    hold_bus();
     fork
       link_reset_pulse(30);
       begin
@@ -1043,6 +1164,7 @@ module dtp_top_tb;
         read_quiet(ADDR_TRACK);
       end
     join
+    bus_held = 0;
     wait_subframes(1);
     finish("ahb_errors");
   endtask
@@ -1099,6 +1221,9 @@ module dtp_top_tb;
     join_none
 
     #(1.0);
+    fork
+      read_sweep_lengths();
+    join_none
     case (name)
       "workload":   run_workload();
       "stops":      run_stops();
