@@ -90,8 +90,10 @@ partition writes its 1,024 pixel words with the initial word (bins zero,
 gate 0, state acquire with a miss count of 0). The init pass lasts 544 cycles,
 with ``tdc_window`` low. The first window starts when the init pass has ended
 and the committed configuration has been reloaded from the register file
-(section 6.3). No event is accepted and none is counted before the first
-window.
+(section 6.3). When the reload has ended by then, the first cycle with
+``tdc_window`` high comes exactly 550 core cycles after the first core_clk
+edge at which the core reset is released. No event is accepted and none is
+counted before the first window.
 
 3. Event path
 =============
