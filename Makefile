@@ -104,26 +104,77 @@ $(TOP)/%.stamp:  SETTINGS = $(call level_env,dtp_top) $(dtp_top_DENSITY) $(dtp_t
 # Quadrant partition
 # ------------------------------------------------------------------
 
-.PHONY: quad-synth quad-floorplan quad-scan quad-pdn quad-place quad-abstract quad-image
+QUAD_SPEF  := $(QUAD)/dtp_quad_slow.spef $(QUAD)/dtp_quad_typ.spef $(QUAD)/dtp_quad_fast.spef
+QUAD_FINAL := $(QUAD)/final.odb $(QUAD)/final.def $(QUAD)/dtp_quad.v $(QUAD_SPEF) $(QUAD)/dtp_quad.gds
+
+.PHONY: quad-synth quad-floorplan quad-scan quad-pdn quad-place quad-cts quad-groute quad-route quad-final
+.PHONY: quad-abstract quad-image quad-image-routed
 quad-synth:     $(QUAD)/synth.v
 quad-floorplan: $(QUAD)/floorplan.odb
 quad-scan:      $(QUAD)/scan.odb
 quad-pdn:       $(QUAD)/pdn.odb
 quad-place:     $(QUAD)/placed.odb
+quad-cts:       $(QUAD)/cts.odb
+quad-groute:    $(QUAD)/groute.odb
+quad-route:     $(QUAD)/routed.odb
+quad-final:     $(QUAD_FINAL)
 quad-abstract:  $(QUAD_VIEWS)
 
+# Clock tree
+# Leaf clusters of at most 8 sinks within 100 um, buffers every 100 um
+QUAD_CTS := CTS_DIAMETER=100 CTS_DISTANCE=100
+
+$(QUAD)/cts.stamp: $(QUAD)/placed.odb flow/cts.tcl flow/report.tcl $(QUAD_FLOW)
+$(QUAD)/cts.stamp: SETTINGS = $(call level_env,dtp_quad) $(QUAD_CTS)
+$(QUAD)/cts.odb: $(QUAD)/cts.stamp
+	$(call level_env,dtp_quad) FROM=$(QUAD)/placed.odb $(QUAD_CTS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$@ STAGE=cts $(OPENROAD) flow/report.tcl 2>&1 | tee -a $(@D)/cts.log
+
+# Global route
+# Stops before detailed routing on overflow or on slack too low to route.
+$(QUAD)/groute.stamp: $(QUAD)/cts.odb flow/groute.tcl $(QUAD_FLOW)
+$(QUAD)/groute.odb: $(QUAD)/groute.stamp
+	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/cts.odb $(OPENROAD) flow/groute.tcl 2>&1 | tee $(@D)/groute.log
+
+# Detailed route
+ROUTE_THREADS := 8
+
+$(QUAD)/route.stamp: $(QUAD)/groute.odb flow/route.tcl $(QUAD_FLOW)
+$(QUAD)/routed.odb: $(QUAD)/route.stamp
+	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/groute.odb \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+# Final database, netlist, parasitics and GDS
+$(QUAD)/final.stamp: $(QUAD)/routed.odb flow/final.tcl flow/stream.py flow/report.tcl $(QUAD_FLOW)
+$(QUAD_FINAL) &: $(QUAD)/final.stamp
+	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/routed.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(QUAD)/final.log
+	TOP=dtp_quad OUT=$(QUAD) $(PYTHON_EXE) flow/stream.py 2>&1 | tee -a $(QUAD)/final.log
+	$(call level_env,dtp_quad) $(QUAD_VIEW_final) FROM=$(QUAD)/final.odb STAGE=final \
+	    $(OPENROAD) flow/report.tcl 2>&1 | tee -a $(QUAD)/final.log
+
 # LEF and one timing view per corner, each written in a session of its own
-# and from constraints without a driver on the clock port
-$(QUAD)/abstract.stamp: $(QUAD)/placed.odb flow/abstract.tcl $(QUAD_FLOW)
+# and from constraints without a driver on the clock port. They come from the
+# routed partition, and in CI, which stops after placement, from the placed one.
+QUAD_ABSTRACT ?= final
+ci: export QUAD_ABSTRACT = placed
+
+QUAD_VIEW_placed :=
+QUAD_VIEW_final  := CLOCK_TREE=1 SPEF=$(QUAD)/dtp_quad
+
+$(QUAD)/abstract.stamp: $(QUAD)/$(QUAD_ABSTRACT).odb $(if $(filter final,$(QUAD_ABSTRACT)),$(QUAD_SPEF)) flow/abstract.tcl $(QUAD_FLOW)
+$(QUAD)/abstract.stamp: SETTINGS = $(call level_env,dtp_quad) $(QUAD_ABSTRACT)
 $(QUAD_VIEWS) &: $(QUAD)/abstract.stamp
 	for corner in slow typ fast; do \
-	    $(call level_env,dtp_quad) FROM=$(QUAD)/placed.odb CORNERS=$$corner TIMING_VIEW=1 \
+	    $(call level_env,dtp_quad) FROM=$(QUAD)/$(QUAD_ABSTRACT).odb $(QUAD_VIEW_$(QUAD_ABSTRACT)) CORNERS=$$corner TIMING_VIEW=1 \
 	        $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(QUAD)/abstract_$$corner.log; \
 	done
 
-# Layout picture for the run records
+# Layout pictures for the run records
 quad-image: $(QUAD)/placed.odb
 	FROM=$< IMAGE=runs/dtp_quad_placed.png WIDTH=640 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+quad-image-routed: $(QUAD)/final.odb
+	FROM=$< IMAGE=runs/dtp_quad_routed.png WIDTH=640 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 # ------------------------------------------------------------------
 # Top level

@@ -48,6 +48,8 @@ proc read_constraints {sdc} {
 
 # Design
 # A stage starts from the last checkpoint, the floorplan from the netlist.
+# Stages after the clock tree set CLOCK_TREE, so that the constraints
+# propagate the clocks and count port delays from the registers.
 if {[info exists ::env(FROM)]} {
     read_db $::env(FROM)
 } else {
@@ -56,6 +58,9 @@ if {[info exists ::env(FROM)]} {
     }
     read_verilog $::env(NETLIST)
     link_design $::env(TOP)
+}
+if {[info exists ::env(CLOCK_TREE)]} {
+    set ::clock_tree_built 1
 }
 read_constraints $::env(SDC)
 
