@@ -91,6 +91,7 @@ package dtp_model_pkg;
     counters_t   count [4];
     int unsigned occupancy[8];
     longint      queue_full[8];
+    int unsigned confidence_capped;
 
     // Core reset and init pass
     function void reset();
@@ -107,6 +108,7 @@ package dtp_model_pkg;
         occupancy[i]  = 0;
         queue_full[i] = 0;
       end
+      confidence_capped = 0;
     endfunction
 
     // Bank update of one accepted event
@@ -197,6 +199,7 @@ package dtp_model_pkg;
 
       confidence = mode ? (1 + (total >> 5) > 15 ? 15 : 1 + (total >> 5)) : 0;
       range      = (g + (span >> 1)) & 12'hFFF;
+      if (mode && 1 + (total >> 5) > 15) confidence_capped++;
 
       for (int i = 0; i < BINS; i++) histogram[q][p][i] = 0;
       gate[q][p]   = g;

@@ -161,6 +161,7 @@ package dtp_scoreboard_pkg;
     int            last_epoch_sweeps;
     bit            stream_done;
     longint        queue_losses[8];
+    longint        confidence_capped;
 
     function new(real period);
       core_period = period;
@@ -476,6 +477,7 @@ package dtp_scoreboard_pkg;
 
       final_count = model.count;
       foreach (queue_losses[i]) queue_losses[i] += model.queue_full[i];
+      confidence_capped += model.confidence_capped;
     endfunction
 
     // Edges from the first core_clk edge after the release to the first

@@ -745,6 +745,8 @@ module dtp_top_tb;
         $display("queue %0d lost %0d events to a full queue", i, log.queue_losses[i]);
         if (log.queue_losses[i] == 0) fail($sformatf("queue %0d never overflowed", i));
       end
+      $display("%0d results at the confidence cap", log.confidence_capped);
+      if (log.confidence_capped == 0) fail("no result reached the confidence cap");
     end
 
     if (name == "workload") begin
@@ -842,7 +844,8 @@ module dtp_top_tb;
     finish("stops");
   endtask
 
-  // Core reset alone, in a window, in a sweep, from CTRL and with words stored (R6, R9)
+  // Core reset alone, in a window, in a sweep, from CTRL, with words stored
+  // and with hclk stopped (R6, R9)
   task automatic run_core_reset();
     logic [31:0] value;
     bit          error;
@@ -891,6 +894,20 @@ module dtp_top_tb;
     wait_core(30);
     link_running = 1;
     ready_held_low = 0;
+    wait_subframes(2);
+
+    // hclk stopped through a core reset and the init pass
+    wait_window_start();
+    wait_core(300);
+    hold_bus();
+    hclk_running = 0;
+    log.hclk_idle.push_back('{now(), 1.0e30});
+    core_reset_pulse(20);
+    wait_core(INIT_CYCLES + 300);
+    if (subframe != 0) fail("first window before the reload, with hclk stopped");
+    hclk_running = 1;
+    log.hclk_idle[$].to_ns = now();
+    bus_held = 0;
     wait_subframes(2);
     finish("core_reset");
   endtask
@@ -1004,7 +1021,8 @@ module dtp_top_tb;
     finish("link_reset");
   endtask
 
-  // Every queue to overflow in turn, all lanes on one bank, saturated bins (R3)
+  // Every queue to overflow in turn, all lanes on one bank, saturated bins and
+  // the confidence cap (R3)
   task automatic run_hot_bank();
     start(make_config(1000, 1100, 4, 8, 3, 8));
     place_queue_pixels();
@@ -1034,6 +1052,15 @@ module dtp_top_tb;
     hot_lanes  = 4;
     hot_stamp  = 384 + 32;
     hot_spread = 48;
+
+    // Pixel 0 stepped back to gate 4064 and then lost lock, so one event per
+    // cycle over its whole window, across the wrap at 4096, takes its total
+    // past 448 and its confidence to the cap
+    wait_gap_start();
+    hot_pixels = '{12'h000};
+    hot_lanes  = 1;
+    hot_stamp  = 4064;
+    hot_spread = 96;
     wait_window_start();
     finish("hot_bank");
   endtask
