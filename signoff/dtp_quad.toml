@@ -62,3 +62,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace every flop before the grid and are stitched after placement"
+
+# ------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "dtp_tracker"
+text   = ["(totals_miss == 3'd7)"]
+reason = "a stored miss count is 0 or below LOSS_COUNT, so at most 6, and no word that the sweep reads holds 7"
