@@ -8,6 +8,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 estimate_parasitics -placement
 
+# Output buffers
+# Every output leaves through a buffer of its own, so that the top's load
+# is kept off registers that also feed logic inside.
+buffer_ports -outputs
+
 # SRAM clock pins off the tree
 # The tree builder gives macros a tree of their own, balanced apart from
 # the registers. The SRAM clock pins are taken off here and hung on the

@@ -39,18 +39,22 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 global_route -congestion_report_file $out/groute_congestion.rpt -verbose
 
-# Hold repair on the routes
+# Repair on the routes
 # Routed wires slow the clock tree more than the short data paths into the
-# SRAMs, so hold is repaired again, with the cells legalized and their nets
-# rerouted.
+# SRAMs, so hold is repaired again, with the new cells legalized and their
+# nets rerouted. The capacitance margin is 45% because extraction read the
+# long read-data nets 1.6 times their estimate here (296 fF against 187),
+# and sign-off's slow corner adds 12% to that.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -cap_margin 45 -slew_margin 20
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/groute_congestion.rpt
 
 # Antenna repair
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# A margin of 10% left two nets over the limit after detailed routing.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $out/groute_antenna.rpt
 
 # Timing on the routes

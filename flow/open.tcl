@@ -68,6 +68,17 @@ read_constraints $::env(SDC)
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
 set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
 
+# Layer parasitics for estimates from global routes
+# The technology LEF gives the routing layers no capacitance, so without
+# these the estimates leave out the wires' load.
+set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance 2.0E-3
+}
+
 # Timing setup, failing on unclocked or unconstrained endpoints, inputs with
 # no delay and loops. Inputs that the level's constraints leave without a
 # delay on purpose (asynchronous resets, a clock idle in this mode) are named

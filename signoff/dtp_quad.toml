@@ -7,7 +7,8 @@ design  = "designs/dtp_quad.json"
 
 [files]
 synth = "build/dtp_quad/synth.v"
-odb   = "build/dtp_quad/placed.odb"
+odb   = "build/dtp_quad/final.odb"
+gds   = "build/dtp_quad/dtp_quad.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -62,6 +63,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace every flop before the grid and are stitched after placement"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer or clock mux for test mode to act on, and the port keeps its interface equal to the top's wiring"
 
 # ------------------------------------------------------------------
 # Coverage
