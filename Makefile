@@ -224,7 +224,7 @@ top-early: $(TOP)/synth.v $(QUAD_VIEWS)
 .PHONY: ci ci-steps quad-function top-function bench-bins5
 
 # Bench, design files and mutants of each level, each in a folder of its own
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 quad-function:
 	signoff run signoff/dtp_quad.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/signoff/dtp_quad.function
