@@ -324,10 +324,10 @@ module dtp_top_tb;
 
   real         ahb_free_at = -1.0;
   logic [31:0] shadow[8];
-  logic [31:0] qstat_seen[4];
+  logic [31:0] qstat_seen[4] = '{default: '0};
   logic [15:0] status_seen = 0;
   bit   [3:0]  stop_applied = 0;
-  int          stops_seen[4];
+  int          stops_seen[4] = '{default: 0};
   int          core_reset_on_wait = 0;
 
   // One transfer at a time. A background transfer also keeps out of resets
