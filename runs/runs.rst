@@ -11,20 +11,29 @@ Implementation runs
 
 Each run that decided something is listed in the following table, with its
 record. Slack is at the slow corner (slow_1p08V_125C, 5% derates, 3% setup
-uncertainty) in func mode, with ideal clocks and placement parasitics, so it
-is an estimate until the clock tree and extraction exist. Hold is the worst
-of the slow and fast corners. Area is the standard-cell area and its
-utilization of the core less the macros and their halos.
+uncertainty) in func mode. At placement it is taken with ideal clocks and
+placement parasitics, after the clock tree with propagated clocks and
+estimated parasitics, and at sign-off from the sign-off run on extracted
+parasitics, worst over both modes. Hold is the worst of the slow and fast
+corners. Area is the standard-cell area without fill and its utilization of
+the core less the macros and their halos.
 
-=====  ========  ============  =======  =======  =======  ========  =======  ===================  =====================
-Run    Level     Stage         WNS ns   TNS ns   Hold ns  Overflow  DRC      Area                 Record
-=====  ========  ============  =======  =======  =======  ========  =======  ===================  =====================
-Q1     dtp_quad  placement     +0.809   0.000    -0.562   not run   not run  not measured         dtp_quad_place.rst
-Q2     dtp_quad  placement     +0.761   0.000    -0.570   not run   not run  55.8% of free core   dtp_quad_place.rst
-Q3     dtp_quad  placement     +1.133   0.000    -0.559   not run   not run  141,207 um2, 46.4%   dtp_quad_place.rst
-T1     dtp_top   placement     -1.729   -3.458   -0.028   not run   not run  551,750 um2, 37.1%   dtp_top_place.rst
-T2     dtp_top   placement     +0.701   0.000    -0.071   not run   not run  551,988 um2, 37.1%   dtp_top_place.rst
-=====  ========  ============  =======  =======  =======  ========  =======  ===================  =====================
+===  ========  ============  ========  ========  ========  ========  =======  ==================  =====================
+Run  Level     Stage         WNS ns    TNS ns    Hold ns   Overflow  DRC      Area                Record
+===  ========  ============  ========  ========  ========  ========  =======  ==================  =====================
+Q1   dtp_quad  placement     +0.809    0.000     -0.562    not run   not run  not measured        dtp_quad_place.rst
+Q2   dtp_quad  placement     +0.761    0.000     -0.570    not run   not run  55.8% of free core  dtp_quad_place.rst
+Q3   dtp_quad  placement     +1.133    0.000     -0.559    not run   not run  141,207 um2, 46.4%  dtp_quad_place.rst
+Q4   dtp_quad  sign-off      +0.768    0.000     +0.094    0         0        156,510 um2, 51.4%  dtp_quad_route.rst
+Q5   dtp_quad  sign-off      not kept  not kept  not kept  0         not run  156,488 um2, 51.4%  dtp_quad_route.rst
+Q6   dtp_quad  sign-off      +0.695    0.000     +0.083    0         0        157,045 um2, 51.6%  dtp_quad_route.rst
+Q7   dtp_quad  clock tree    +0.797    0.000     +0.107    not run   not run  156,436 um2, 51.4%  dtp_quad_route.rst
+Q7   dtp_quad  global route  +0.766    0.000     +0.084    0         not run  not measured        dtp_quad_route.rst
+Q7   dtp_quad  sign-off      +0.619    0.000     +0.087    0         0        157,619 um2, 51.8%  dtp_quad_route.rst
+T1   dtp_top   placement     -1.729    -3.458    -0.028    not run   not run  551,750 um2, 37.1%  dtp_top_place.rst
+T2   dtp_top   placement     +0.701    0.000     -0.071    not run   not run  551,988 um2, 37.1%  dtp_top_place.rst
+===  ========  ============  ========  ========  ========  ========  =======  ==================  =====================
 
-Global routing and the design rule decks have not been run on any level, so
-the overflow and DRC columns hold no figure yet.
+The Q5 sign-off run was stopped after its timing checks, and its slack
+figures were not kept. Global routing and the design rule decks have not
+been run on the top yet.

@@ -1,0 +1,15 @@
+name,figure,value
+dtp_quad,bench_events_per_cycle,4
+dtp_quad,bench_sweep_cycles,1073
+dtp_quad,cell_area_um2,157619
+dtp_quad,core_area_um2,945956
+dtp_quad,die_area_um2,988021
+dtp_quad,excepted_endpoints,0
+dtp_quad,exceptions,2
+dtp_quad,hold_slack_ns,0.086895
+dtp_quad,period_ns,8.695
+dtp_quad,power_mw,20.011
+dtp_quad,setup_slack_ns,0.618826
+dtp_quad,synth_cells,4461
+dtp_quad,timed_endpoints,6380
+dtp_quad,wire_length_um,455552
