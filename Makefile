@@ -180,15 +180,69 @@ quad-image-routed: $(QUAD)/final.odb
 # Top level
 # ------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-image
+TOP_SPEF  := $(TOP)/dtp_top_slow.spef $(TOP)/dtp_top_typ.spef $(TOP)/dtp_top_fast.spef
+TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/dtp_top.v $(TOP_SPEF) $(TOP)/dtp_top.gds
+
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-diodes top-groute top-route top-final
+.PHONY: top-image top-image-routed
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-scan:      $(TOP)/scan.odb
 top-pdn:       $(TOP)/pdn.odb
 top-place:     $(TOP)/placed.odb
+top-cts:       $(TOP)/cts.odb
+top-diodes:    $(TOP)/diodes.odb
+top-groute:    $(TOP)/groute.odb
+top-route:     $(TOP)/routed.odb
+top-final:     $(TOP_FINAL)
+
+# Clock tree
+# Leaf clusters within 100 um, buffers every 200 um across the spine
+TOP_CTS := CTS_DIAMETER=100 CTS_DISTANCE=200
+
+$(TOP)/cts.stamp: $(TOP)/placed.odb flow/dtp_top_cts.tcl flow/report.tcl $(TOP_FLOW)
+$(TOP)/cts.stamp: SETTINGS = $(call level_env,dtp_top) $(TOP_CTS)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call level_env,dtp_top) FROM=$(TOP)/placed.odb $(TOP_CTS) $(OPENROAD) flow/dtp_top_cts.tcl 2>&1 | tee $(@D)/cts.log
+	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$@ STAGE=cts $(OPENROAD) flow/report.tcl 2>&1 | tee -a $(@D)/cts.log
+
+# Antenna diodes at the partition pins, then global route
+$(TOP)/diodes.stamp: $(TOP)/cts.odb flow/dtp_top_diodes.tcl $(TOP_FLOW)
+$(TOP)/diodes.odb: $(TOP)/diodes.stamp
+	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/cts.odb $(OPENROAD) flow/dtp_top_diodes.tcl 2>&1 | tee $(@D)/diodes.log
+
+# The top is sparse outside its FIFO channel, where Metal2 and Metal3 are
+# held back less than in the partition to avoid overflow at the SRAM pins.
+TOP_ADJUST := LAYER_ADJUSTMENTS="Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15"
+
+$(TOP)/groute.stamp: $(TOP)/diodes.odb flow/groute.tcl $(TOP_FLOW)
+$(TOP)/groute.stamp: SETTINGS = $(call level_env,dtp_top) $(TOP_ADJUST)
+$(TOP)/groute.odb: $(TOP)/groute.stamp
+	$(call level_env,dtp_top) $(TOP_ADJUST) CLOCK_TREE=1 FROM=$(TOP)/diodes.odb $(OPENROAD) flow/groute.tcl 2>&1 | tee $(@D)/groute.log
+
+# Detailed route
+# Four threads while the partition's own runs share the machine
+TOP_ROUTE_THREADS ?= 4
+
+$(TOP)/route.stamp: $(TOP)/groute.odb flow/route.tcl $(TOP_FLOW)
+$(TOP)/routed.odb: $(TOP)/route.stamp
+	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/groute.odb \
+	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+# Final database, netlist, parasitics and GDS with the partitions' layout
+$(TOP)/final.stamp: $(TOP)/routed.odb flow/final.tcl flow/stream.py flow/report.tcl $(QUAD)/dtp_quad.gds $(TOP_FLOW)
+$(TOP_FINAL) &: $(TOP)/final.stamp
+	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/routed.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
+	TOP=dtp_top OUT=$(TOP) BLOCK_LEFS=$(QUAD)/dtp_quad.lef BLOCK_GDS=$(QUAD)/dtp_quad.gds \
+	    $(PYTHON_EXE) flow/stream.py 2>&1 | tee -a $(TOP)/final.log
+	$(call level_env,dtp_top) CLOCK_TREE=1 SPEF=$(TOP)/dtp_top FROM=$(TOP)/final.odb STAGE=final \
+	    $(OPENROAD) flow/report.tcl 2>&1 | tee -a $(TOP)/final.log
 
 top-image: $(TOP)/placed.odb
 	FROM=$< IMAGE=runs/dtp_top_placed.png WIDTH=1200 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+top-image-routed: $(TOP)/final.odb
+	FROM=$< IMAGE=runs/dtp_top_routed.png WIDTH=1200 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 # ------------------------------------------------------------------
 # Checks

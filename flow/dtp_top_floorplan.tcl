@@ -86,12 +86,14 @@ cut_rows -halo_width_x 10.0 -halo_width_y 10.0
 # TDC events and the core clock on the north edge, the depth stream and the
 # link clock on the south edge, both centred on the spine. AHB-Lite, hclk
 # and the test controls on the west edge, centred on the channel between
-# the partition rows.
+# the partition rows. The south pins stand at twice the Metal2 pitch, so
+# that all of them fit below the FIFO channel. Spread wider, they sat under
+# the SRAMs and their wires overflowed the margin below.
 set north_pins {scan_in* core_rst_n core_clk tdc_window tdc_valid* tdc_pixel* tdc_time*}
 set south_pins {scan_out* link_rst_n link_clk depth_valid depth_ready depth_data*}
 set west_pins  {{scan_clk test_mode scan_en} {hclk hresetn} {hsel haddr* htrans* hwrite hsize* hready} hwdata* {hreadyout hresp hrdata*}}
 place_pin_groups north Metal2 [snap_up [expr {$centre - 150.0}] 0.48] 1.92 $north_pins
-place_pin_groups south Metal2 [snap_up [expr {$centre - 100.0}] 0.48] 1.92 $south_pins
+place_pin_groups south Metal2 [snap_up [expr {$centre - 48.0}] 0.48] 0.96 $south_pins
 place_pin_groups west  Metal3 [snap_up [expr {$die_height / 2.0 - 45.0}] 0.42] 0.84 $west_pins
 
 # Tie cells

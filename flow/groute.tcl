@@ -31,11 +31,15 @@ global_connect
 
 # Layer adjustments
 # Metal2 and Metal3 are held back hardest, since crowding them slowed
-# detailed routing most on IHP blocks.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# detailed routing most on IHP blocks. A level can give its own pairs of
+# layer and share in LAYER_ADJUSTMENTS.
+set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
+    set adjustments $::env(LAYER_ADJUSTMENTS)
+}
+foreach {layer share} $adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 
 global_route -congestion_report_file $out/groute_congestion.rpt -verbose
 

@@ -26,18 +26,21 @@ config.lef_files = [
     kit + "/sg13g2_stdcell/lef/sg13g2_tech.lef",
     kit + "/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
     kit + "/sg13g2_sram/lef/" + sram + ".lef",
-]
+] + os.environ.get("BLOCK_LEFS", "").split()
 layout = db.Layout()
 layout.read(out + "/final.def", options)
 top_cell = layout.cell(top)
 
 # Cell layouts
-# The LEF abstracts are emptied and the kit's GDS fills them. Vias stay.
+# The LEF abstracts are emptied and the kit's GDS fills them, and that of
+# each hardened partition at the top. Vias stay.
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 layout.read(kit + "/sg13g2_stdcell/gds/sg13g2_stdcell.gds")
 layout.read(kit + "/sg13g2_sram/gds/" + sram + ".gds")
+for block in os.environ.get("BLOCK_GDS", "").split():
+    layout.read(block)
 
 stream = db.Layout()
 stream.dbu = layout.dbu

@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/dtp_top/synth.v"
-odb   = "build/dtp_top/placed.odb"
+odb   = "build/dtp_top/final.odb"
+gds   = "build/dtp_top/dtp_top.gds"
 
 # ------------------------------------------------------------------
 # Macros
@@ -17,9 +18,11 @@ odb   = "build/dtp_top/placed.odb"
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
-name = "dtp_quad"
-lef  = "build/dtp_quad/dtp_quad.lef"
-lib  = { slow = "build/dtp_quad/dtp_quad_slow.lib", typical = "build/dtp_quad/dtp_quad_typ.lib", fast = "build/dtp_quad/dtp_quad_fast.lib" }
+name   = "dtp_quad"
+lef    = "build/dtp_quad/dtp_quad.lef"
+gds    = "build/dtp_quad/dtp_quad.gds"
+lib    = { slow = "build/dtp_quad/dtp_quad_slow.lib", typical = "build/dtp_quad/dtp_quad_typ.lib", fast = "build/dtp_quad/dtp_quad_fast.lib" }
+report = "build/h8/so_quad/report.json"
 
 # ------------------------------------------------------------------
 # Modes
@@ -83,3 +86,56 @@ reason = "the far side's reset request and its FLUSH state pass the same number 
 # is unreachable too, because hreadyout is high in every state it holds. It
 # stays in the uncovered list, because an exclusion by its text would also
 # drop four reached default items.
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_depth_fifo.core_state", "u_depth_fifo.link_state", "u_depth_fifo.read_gray", "u_depth_fifo.write_gray",
+          "u_regs.commit_ack", "u_regs.offer", "u_regs.quad_stop", "u_regs.reload_want",
+          "u_regs.u_core_reply.acknowledge", "u_regs.u_core_request_end.request",
+          "u_regs.u_link_reply.acknowledge", "u_regs.u_link_request_end.request"]
+reason = "QUAD_STOP bits, the offer, request and acknowledge levels and the FIFO's Gray pointers each pass a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.committed_accum", "u_regs.committed_bin_shift", "u_regs.committed_gain", "u_regs.committed_gap",
+          "u_regs.committed_lock_thresh", "u_regs.committed_loss_count"]
+to     = ["u_regs.pending_accum", "u_regs.pending_bin_shift", "u_regs.pending_gain", "u_regs.pending_gap",
+          "u_regs.pending_lock_thresh", "u_regs.pending_loss_count"]
+reason = "the committed copy is held while the offer is up, and the core loads its pending copy only once the synchronized offer is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.data_addr", "u_regs.u_core_reply.data", "u_regs.u_link_reply.data"]
+to     = ["u_regs.u_core_reply.data", "u_regs.remote_data"]
+reason = "the read address is held while the request is up and the reply data while the acknowledge is up, and each side takes them only after the synchronized level"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_clock_ctrl.u_core_reset_sync.meta", "u_clock_ctrl.u_core_reset_sync.held"]
+reason = "core_rst_n is asserted asynchronously and released through the two-stage synchronizer of the core domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["link_rst_n"]
+to     = ["u_clock_ctrl.u_link_reset_sync.meta", "u_clock_ctrl.u_link_reset_sync.held"]
+reason = "link_rst_n is asserted asynchronously and released through the two-stage synchronizer of the link domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_clock_ctrl.u_core_reset_sync.held", "u_clock_ctrl.u_link_reset_sync.held",
+          "u_regs.ctrl_core_reset", "u_regs.ctrl_link_reset", "u_regs.hresetn_held"]
+reason = "each domain's reset reaches the other domains only as a reset request, through a synchronizer whose first stage it sets asynchronously"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.committed_accum", "u_regs.u_link_reply.u_request_sync.q"]
+to     = ["scan_out"]
+reason = "the hclk and link_clk chains end on scan_out, which carries chain data only in shift mode, where every chain runs on scan_clk"
