@@ -10,7 +10,8 @@ KIT_MODELS := $(SRAM_MODEL)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL)/RM_I
               $(CELL_MODEL)/sg13g2_stdcell.v $(CELL_MODEL)/sg13g2_udp.v
 
 .PHONY: four-state four-state-bad quad-utilization quad-utilization-bad
-.PHONY: flat-timing flat-timing-bad clock-insertion clock-insertion-bad
+.PHONY: flat-timing flat-timing-bad clock-insertion clock-insertion-bad scan-shift scan-shift-bad
+.PHONY: stops-netlist stops-netlist-bad
 
 # ------------------------------------------------------------------
 # Four-state simulation of the top RTL
@@ -69,9 +70,9 @@ QUAD_PARASITICS ?= $(QUAD)/dtp_quad
 FLAT            := $(CHECKS)/flat
 FLAT_STA         = timeout 3600 sta -no_init -threads $(CHECK_THREADS) -exit
 
-# Session of one mode and corner; a third argument adds partition SPEF files
+# Environment of a session of one mode and corner
 flat_env = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(TOP_NETLIST) QUAD_NETLIST=$(QUAD_NETLIST) \
-           TOP_SPEF=$(TOP_PARASITICS)_$(2).spef QUAD_SPEF="$(QUAD_PARASITICS)_$(2).spef $(3)" \
+           TOP_SPEF=$(TOP_PARASITICS)_$(2).spef QUAD_SPEF=$(QUAD_PARASITICS)_$(2).spef \
            SDC=constraints/dtp_top_$(1).sdc UNCERTAINTY=$(FLAT)/uncertainty_$(1).tcl
 
 CLOCK_LIMITS := INSERTION_NS=5.1 SKEW_NS=0.8 SRAM_NS=0.1
@@ -113,3 +114,97 @@ clock-insertion-bad: $(FLAT)/uncertainty_func.tcl
 	! $(call flat_env,func,slow) SDC=tests/cases/clock_insertion_bad.sdc $(CLOCK_LIMITS) $(FLAT_STA) scripts/clock_insertion.tcl > $(FLAT)/clock_bad.log 2>&1
 	grep "^FAIL clock skew slow" $(FLAT)/clock_bad.log
 	@echo "slow quadrant gate caught"
+
+# ------------------------------------------------------------------
+# Scan shift through the netlists of both levels
+# ------------------------------------------------------------------
+
+SCAN_OUT ?= $(CHECKS)/scan
+SCAN_TOP ?= $(TOP_NETLIST)
+
+# Icarus loses bits behind a clock tree when a register's output changes
+# in the time step of its clock edge, so every register gets 0.1 ns.
+scan-shift:
+	python3 scripts/register_delays.py $(CELL_MODEL)/sg13g2_stdcell.v $(SCAN_TOP) $(QUAD_NETLIST) 0.1 $(SCAN_OUT)
+	iverilog -g2012 -gspecify -o $(SCAN_OUT)/bench.vvp -s scan_shift_tb $(SCAN_OUT)/dtp_top.v $(SCAN_OUT)/dtp_quad.v \
+	    $(KIT_MODELS) scripts/scan_shift_tb.sv > $(SCAN_OUT)/build.log 2>&1
+	timeout 3600 vvp -n $(SCAN_OUT)/bench.vvp +sdf=$(SCAN_OUT)/registers.sdf > $(SCAN_OUT)/run.log 2>&1
+	grep "^chain\|^PASS\|^FAIL" $(SCAN_OUT)/run.log
+	! grep -m5 "SDF ERROR" $(SCAN_OUT)/run.log
+	grep -q "^PASS scan shift" $(SCAN_OUT)/run.log
+
+# Partition 0 with its scan enable tied low
+scan-shift-bad:
+	mkdir -p $(CHECKS)/scan_bad
+	sed -f tests/cases/scan_shift_bad.sed $(TOP_NETLIST) > $(CHECKS)/scan_bad/dtp_top_bad.v
+	! $(MAKE) --no-print-directory scan-shift SCAN_OUT=$(CHECKS)/scan_bad SCAN_TOP=$(CHECKS)/scan_bad/dtp_top_bad.v \
+	    > $(CHECKS)/scan_bad.log 2>&1
+	grep "^FAIL scan shift: 2 of 16 chains" $(CHECKS)/scan_bad/run.log
+	@echo "held scan enable caught"
+
+# ------------------------------------------------------------------
+# Stop and restart run on the netlists of both levels
+# ------------------------------------------------------------------
+
+STOPS_OUT     ?= $(CHECKS)/stops
+STOPS_TOP     ?= $(TOP_NETLIST)
+STOPS_RUN     := +test=stops +seed=2 +period_ns=8.695
+TYPICAL_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Verilator does not run the kit's sequential primitives, so the cells come
+# from Liberty, and the clock gate, which Liberty leaves without a
+# function, from its own model.
+stops-netlist:
+	mkdir -p $(STOPS_OUT)
+	yosys -q -p "read_liberty -ignore_miss_func $(TYPICAL_CELLS); write_verilog -noattr $(STOPS_OUT)/cells.v"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(CHECK_THREADS) \
+	    --top-module dtp_top_tb --Mdir $(STOPS_OUT)/obj -o bench \
+	    rtl/dtp_pkg.sv $(STOPS_OUT)/cells.v scripts/clock_gate_model.sv $(STOPS_TOP) $(QUAD_NETLIST) \
+	    $(SRAM_MODEL)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    model/dtp_model.sv tb/dtp_scoreboard.sv tb/dtp_top_tb.sv > $(STOPS_OUT)/build.log 2>&1
+	timeout 3600 $(STOPS_OUT)/obj/bench $(STOPS_RUN) > $(STOPS_OUT)/run.log 2>&1 || true
+	tail -3 $(STOPS_OUT)/run.log
+	cycles=$$(sed -n 's/^run stops: .*, \([0-9]*\) cycles$$/\1/p' $(STOPS_OUT)/run.log); \
+	verdict=$$(grep -m1 "^BENCH " $(STOPS_OUT)/run.log || echo "no verdict"); \
+	if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(STOPS_OUT)/run.log && [ -n "$$cycles" ] && [ $$cycles -lt 50000 ]; then \
+	    echo "PASS stops on netlists: $$cycles core cycles, every stream word as the model gives it"; \
+	else \
+	    echo "FAIL stops on netlists: $$verdict in $${cycles:-unknown} core cycles, under 50000 wanted"; \
+	    exit 1; \
+	fi
+
+# Partition 2 never told to sweep
+stops-netlist-bad:
+	mkdir -p $(CHECKS)/stops_bad
+	sed -f tests/cases/stops_netlist_bad.sed $(TOP_NETLIST) > $(CHECKS)/stops_bad/dtp_top_bad.v
+	! $(MAKE) --no-print-directory stops-netlist STOPS_OUT=$(CHECKS)/stops_bad STOPS_TOP=$(CHECKS)/stops_bad/dtp_top_bad.v \
+	    > $(CHECKS)/stops_bad.log 2>&1
+	grep "^FAIL stops on netlists: BENCH FAIL" $(CHECKS)/stops_bad.log
+	@echo "partition without sweeps caught"
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# Each check, then the bad case that it must fail on
+SIGNOFF_CHECKS := flat-timing flat-timing-bad clock-insertion clock-insertion-bad quad-utilization quad-utilization-bad \
+                  four-state four-state-bad scan-shift scan-shift-bad stops-netlist stops-netlist-bad
+
+.PHONY: signoff
+
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks. Every step runs, and the last line counts them.
+signoff: quad-final quad-abstract top-final
+	@passed=0; failed=0; \
+	for level in dtp_quad dtp_top; do \
+	    echo "=== signoff run signoff/$$level.toml"; \
+	    if signoff run signoff/$$level.toml; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: signoff $$level"; fi; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

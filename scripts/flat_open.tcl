@@ -21,7 +21,7 @@ read_verilog $::env(QUAD_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design dtp_top
 
-# Parasitics, each partition copy from the partition's own files in order
+# Parasitics, each partition copy from the partition's own file
 # A net or pin that the file names and the netlist lacks means that the two
 # come from different runs, so it stops the check.
 proc read_parasitics {args} {
@@ -42,11 +42,13 @@ if {[llength $partitions] != 4} {
     error "[llength $partitions] partition instances linked, 4 expected"
 }
 foreach partition $partitions {
-    foreach file $::env(QUAD_SPEF) {
-        read_parasitics -path [get_full_name $partition] $file
-    }
+    read_parasitics -path [get_full_name $partition] $::env(QUAD_SPEF)
 }
 read_parasitics $::env(TOP_SPEF)
+
+# Each net that crosses a partition edge keeps the parasitics of its
+# driver's side only, because OpenSTA does not join the two files at the
+# partition pin. The report lists those nets as partially annotated.
 report_parasitic_annotation
 
 # Constraints of the top, with the tree built, then the locked derates and
