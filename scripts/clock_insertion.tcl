@@ -17,6 +17,8 @@ proc arrival {pin clock} {
     }
     return [expr {[lindex [dict values [dict get $times $clock]] 0] * 1e9}]
 }
+
+# Arrivals exist only once the timing has been updated
 report_worst_slack -max
 
 # Every flop and SRAM clock pin on core_clk, partitions included
@@ -40,16 +42,6 @@ puts "latest   $last_pin [format %.3f $last] ns"
 
 # SRAM clock pins against the registers of the same port, on whichever
 # clock reaches the pin
-proc register_clocks {cells} {
-    set pins {}
-    foreach cell $cells {
-        foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
 set worst_lead 0.0
 set worst_pin  ""
 set compared   0
@@ -70,7 +62,7 @@ foreach pin $sram_pins {
     set clock [lindex [dict keys $times] 0]
     set pin_time [arrival $pin $clock]
     set register_times {}
-    foreach register [register_clocks $cells] {
+    foreach register [get_pins -quiet -of_objects $cells -filter "is_clock"] {
         set time [arrival $register $clock]
         if {$time ne ""} {
             lappend register_times $time
