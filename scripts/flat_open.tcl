@@ -32,7 +32,7 @@ proc read_parasitics {args} {
     if {$failed} {
         error $message
     }
-    if {[regexp -line {^.*not found.*$} $said line]} {
+    if {[regexp -line {^.*(not found|not connected).*$} $said line]} {
         error "[lindex $args end]: $line"
     }
 }
