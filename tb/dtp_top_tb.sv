@@ -328,6 +328,7 @@ module dtp_top_tb;
   logic [15:0] status_seen = 0;
   bit   [3:0]  stop_applied = 0;
   int          stops_seen[4] = '{default: 0};
+  int          changes_seen[4][2][2] = '{default: '{default: '{default: 0}}};
   int          core_reset_on_wait = 0;
 
   // One transfer at a time. A background transfer also keeps out of resets
@@ -559,6 +560,12 @@ module dtp_top_tb;
   // Stops and commits, paced by QSTAT and STATUS
   // ------------------------------------------------------------------
 
+  // Stops run, changes at window and gap starts counted from QSTAT
+  localparam int STOP_COUNT        = 20;
+  localparam int BOUNDARY_CHANGES  = 5;
+  localparam int CLOCK_STOPS       = 20;
+  localparam int STOPS_CYCLE_BOUND = 50000;
+
   task automatic wait_stop_applied(bit [3:0] changed);
     int rounds = 0;
     while (changed != 0) begin
@@ -571,6 +578,7 @@ module dtp_top_tb;
           qstat_seen[q]   = value;
           stop_applied[q] = value[0];
           if (value[0]) stops_seen[q]++;
+          changes_seen[q][value[0]][value[1]]++;
           changed[q]      = 0;
         end
       end
@@ -759,6 +767,8 @@ module dtp_top_tb;
 
     $display("run %s: %0d sub-frames in %0d epochs, %0d stream words, %0d cycles", name, log.sweeps.size(),
              log.epoch_count, log.words.size(), core_cycles);
+    if (name == "stops" && core_cycles >= STOPS_CYCLE_BOUND)
+      fail($sformatf("stops run took %0d core cycles, %0d allowed", core_cycles, STOPS_CYCLE_BOUND - 1));
     if (bench_errors + log.errors > 0) begin
       $display("BENCH FAIL %0d mismatches", bench_errors + log.errors);
     end else begin
@@ -787,60 +797,105 @@ module dtp_top_tb;
     finish("workload");
   endtask
 
-  task automatic toggle_stops(longint until_cycle);
-    while (core_cycles < until_cycle) begin
+  int hclk_stops = 0;
+  int link_stops = 0;
+
+  function automatic bit stops_reached(int stops);
+    for (int q = 0; q < 4; q++) begin
+      if (changes_seen[q][1][0] + changes_seen[q][1][1] < stops) return 0;
+      if (changes_seen[q][0][0] + changes_seen[q][0][1] < stops) return 0;
+      for (int stopped = 0; stopped < 2; stopped++) begin
+        for (int boundary = 0; boundary < 2; boundary++)
+          if (changes_seen[q][stopped][boundary] < BOUNDARY_CHANGES * stops / STOP_COUNT) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A change lands only at a boundary, so QSTAT is read from the next one on
+  task automatic toggle_stops(int stops);
+    while (!stops_reached(stops)) begin
       bit [3:0] toggles = 0;
-      for (int q = 0; q < 4; q++) toggles[q] = random32() % 100 < 80;
-      if (toggles == 0) @(window_started or gap_started);
-      else set_stop(stop_applied ^ toggles);
+      int       marker  = boundaries;
+      bit       next    = in_window;
+
+      // Hold a quadrant past a boundary kind that is ahead, so its stops move
+      // between window and gap starts
+      for (int q = 0; q < 4; q++) begin
+        bit change = !stop_applied[q];
+        toggles[q] = random32() % 100 < 90 && changes_seen[q][change][next] < changes_seen[q][change][!next] + 3;
+      end
+      write_register(ADDR_QUAD_STOP, {28'h0, stop_applied ^ toggles});
+      if (boundaries == marker) @(window_started or gap_started);
+      wait_stop_applied(toggles);
     end
   endtask
 
-  // Quadrant, hclk and link_clk stops, and a stop across a core reset (R3, R8)
+  // Keep link_clk stops 8 to 18 us apart, because the link drains a sweep with
+  // only 9% to spare and closer stops overflow the depth FIFO.
+  task automatic stop_clock(bit link, int stops);
+    repeat (stops) begin
+      #(pick(link ? 8000 : 3000, link ? 18000 : 11000) * 1.0);
+      if (link) begin
+        link_running = 0;
+        #(pick(30, 1500) * 1.0 + pick(0, 999) * 0.001);
+        link_running = 1;
+        link_stops++;
+      end else begin
+        hclk_running = 0;
+        log.hclk_idle.push_back('{now(), 1.0e30});
+        #(pick(30, 800) * 1.0 + pick(0, 999) * 0.001);
+        hclk_running = 1;
+        log.hclk_idle[$].to_ns = now();
+        hclk_stops++;
+      end
+    end
+  endtask
+
+  // Quadrant, hclk and link_clk stops, and a stop across a core reset (R3, R8).
+  // The quadrants toggle at nearly every boundary to keep the run under
+  // STOPS_CYCLE_BOUND core cycles.
   task automatic run_stops();
-    bit done = 0;
     start_subset(make_config(200, 1100, 6, 6, 3, 2), 50, 256);
     wait_window_start();
 
     fork
+      stop_clock(0, CLOCK_STOPS);
+      stop_clock(1, CLOCK_STOPS);
       begin
-        for (int i = 0; i < 20 && !done; i++) begin
-          #(pick(8000, 18000) * 1.0);
-          hclk_running = 0;
-          log.hclk_idle.push_back('{now(), 1.0e30});
-          #(pick(30, 800) * 1.0 + pick(0, 999) * 0.001);
-          hclk_running = 1;
-          log.hclk_idle[$].to_ns = now();
-        end
-      end
-      begin
-        for (int i = 0; i < 20 && !done; i++) begin
-          #(pick(8000, 18000) * 1.0);
-          link_running = 0;
-          #(pick(30, 1500) * 1.0 + pick(0, 999) * 0.001);
-          link_running = 1;
-        end
-      end
-    join_none
+        toggle_stops(STOP_COUNT / 2);
 
-    toggle_stops(31000);
+        // Quadrant 1 stopped across a core reset
+        set_stop(4'b0010);
+        wait_core(pick(20, 150));
+        core_reset_pulse(30);
+        wait_stop_applied(4'b0010);
+        wait_subframes(1);
+        set_stop(4'b0000);
 
-    // Quadrant 1 stopped across a core reset
-    set_stop(4'b0010);
-    wait_core(pick(20, 150));
-    core_reset_pulse(30);
-    wait_stop_applied(4'b0010);
-    wait_subframes(1);
-    set_stop(4'b0000);
-    toggle_stops(47000);
-    set_stop(4'b0000);
-    done = 1;
+        toggle_stops(STOP_COUNT);
+        set_stop(4'b0000);
+      end
+    join
+
     for (int q = 0; q < 4; q++) begin
-      $display("quadrant %0d stopped %0d times", q, stops_seen[q]);
-      if (stops_seen[q] < 20) fail($sformatf("quadrant %0d stopped only %0d times", q, stops_seen[q]));
+      $display("quadrant %0d stopped %0d times (%0d at window and %0d at gap starts), restarted %0d times (%0d and %0d)",
+               q, stops_seen[q], changes_seen[q][1][0], changes_seen[q][1][1],
+               changes_seen[q][0][0] + changes_seen[q][0][1], changes_seen[q][0][0], changes_seen[q][0][1]);
+      if (stops_seen[q] < STOP_COUNT) fail($sformatf("quadrant %0d stopped only %0d times", q, stops_seen[q]));
+      if (changes_seen[q][0][0] + changes_seen[q][0][1] < STOP_COUNT)
+        fail($sformatf("quadrant %0d restarted only %0d times", q, changes_seen[q][0][0] + changes_seen[q][0][1]));
+      for (int stopped = 0; stopped < 2; stopped++) begin
+        for (int boundary = 0; boundary < 2; boundary++) begin
+          if (changes_seen[q][stopped][boundary] < BOUNDARY_CHANGES)
+            fail($sformatf("quadrant %0d %s only %0d times at %s starts", q, stopped ? "stopped" : "restarted",
+                           changes_seen[q][stopped][boundary], boundary ? "gap" : "window"));
+        end
+      end
     end
-    hclk_running = 1;
-    link_running = 1;
+    $display("hclk stopped %0d times, link_clk stopped %0d times", hclk_stops, link_stops);
+    if (hclk_stops < CLOCK_STOPS) fail($sformatf("hclk stopped only %0d times", hclk_stops));
+    if (link_stops < CLOCK_STOPS) fail($sformatf("link_clk stopped only %0d times", link_stops));
     finish("stops");
   endtask
 
