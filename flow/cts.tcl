@@ -36,7 +36,7 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_bu
     -distance_between_buffers $::env(CTS_DISTANCE) -repair_clock_nets
 
 # SRAM clock pins onto the register tree
-# Each joins the leaf net, within 300 um and with room under the fanout
+# Each joins the leaf net, within 600 um and with room under the fanout
 # limit, whose arrival at the slow corner lies nearest the mean arrival of
 # the registers on that port (address, data in and data out).
 set_propagated_clock [all_clocks]
@@ -81,7 +81,7 @@ foreach iterm $macro_clocks {
     set best ""
     dict for {net leaf} $leaves {
         lassign $leaf x y pin
-        if {abs($x - $px) + abs($y - $py) > 300 * $micron || [llength [$net getITerms]] - 1 >= 8} continue
+        if {abs($x - $px) + abs($y - $py) > 600 * $micron || [llength [$net getITerms]] - 1 >= 8} continue
         set off [expr {abs([slow_arrival $pin] - $target)}]
         if {$best eq "" || $off < $best_off} {
             set best $net

@@ -10,9 +10,10 @@ remove_buffers
 
 # Cell area to place
 # The outline is sized for the routed partition at 52% of the free core.
-# Scan flops count at their own size, every constant load gets its own tie
-# cell, and the clock tree and repairs are allowed 20% more, the upper end
-# of what they add on IHP blocks.
+# Scan flops count at their own size, and every constant load gets its own
+# tie cell. The clock tree, the SRAM hold cells, the port buffers and the
+# repairs added 15% to that area in the routed partition of run Q7, which
+# came out at 49.9% with a 20% allowance.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set scan_growth [expr {[[$db findMaster sg13g2_sdfrbpq_1] getArea] - [[$db findMaster sg13g2_dfrbpq_1] getArea]}]
@@ -34,7 +35,7 @@ foreach inst [$block getInsts] {
 }
 set micron     [$block getDbUnitsPerMicron]
 set cell_area  [expr {$cell_area / double($micron * $micron)}]
-set routed     [expr {$cell_area * 1.20}]
+set routed     [expr {$cell_area * 1.15}]
 set free_area  [expr {$routed / 0.52}]
 
 # Grid snapping

@@ -30,6 +30,7 @@ Q6   dtp_quad  sign-off      +0.695    0.000     +0.083    0         0        15
 Q7   dtp_quad  clock tree    +0.797    0.000     +0.107    not run   not run  156,436 um2, 51.4%  dtp_quad_route.rst
 Q7   dtp_quad  global route  +0.766    0.000     +0.084    0         not run  not measured        dtp_quad_route.rst
 Q7   dtp_quad  sign-off      +0.619    0.000     +0.087    0         0        157,619 um2, 51.8%  dtp_quad_route.rst
+Q8   dtp_quad  sign-off      +0.678    0.000     +0.111    0         0        157,804 um2, 52.2%  dtp_quad_signoff.rst
 T1   dtp_top   placement     -1.729    -3.458    -0.028    not run   not run  551,750 um2, 37.1%  dtp_top_place.rst
 T2   dtp_top   placement     +0.701    0.000     -0.071    not run   not run  551,988 um2, 37.1%  dtp_top_place.rst
 ===  ========  ============  ========  ========  ========  ========  =======  ==================  =====================

@@ -5,10 +5,14 @@
 include = "signoff/dtp_quad.limits.toml"
 design  = "designs/dtp_quad.json"
 
+# The build folder can be moved for a trial layout (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/dtp_quad/synth.v"
-odb   = "build/dtp_quad/final.odb"
-gds   = "build/dtp_quad/dtp_quad.gds"
+synth = "$build/dtp_quad/synth.v"
+odb   = "$build/dtp_quad/final.odb"
+gds   = "$build/dtp_quad/dtp_quad.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
