@@ -304,7 +304,7 @@ bench-bins5:
 	! grep -q "BENCH FAIL" $(BINS5)/run.log
 
 # The steps that CI runs, in order
-CI_STEPS := top-function quad-function bench-bins5 quad-place quad-check quad-check-bad quad-early top-early
+CI_STEPS := top-function quad-function bench-bins5 four-state four-state-bad quad-place quad-check quad-check-bad quad-early top-early
 
 ci-steps:
 	@echo $(CI_STEPS)
