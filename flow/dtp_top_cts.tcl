@@ -58,6 +58,14 @@ set link_mux [$block findInst u_clock_ctrl.u_link_clk_mux.u_cell]
 place_at $core_mux [expr {$centre_x - 60 * $micron}] $centre_y
 place_at $link_mux $centre_x [expr {[$die yMin] + 40 * $micron}]
 
+# Tie cells beside their loads
+# The placer pushes the FIFO SRAMs' tie cells out of the crowded channel, up
+# to 330 um from their pins, where the long nets break the SRAM inputs' slew
+# limit. Each tie is made again beside its load, and the legalizer finds it
+# a site at the end.
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+
 # SRAM clock pins off the tree
 # The tree builder would give the FIFO SRAMs a macro tree of their own,
 # balanced apart from the registers. Their clock pins join a leaf of their
@@ -276,12 +284,21 @@ foreach master $delays {
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
 
+# Test mode net
+# Case analysis holds test_mode constant, so repair passes over its net,
+# which runs the length of the spine to the clock muxes and gates. It is
+# freed for the repair and held again after it.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 detailed_placement
 check_placement -verbose
 
 # Insertion at each corner
 # The partition's own latency comes from its view at the slow corner only,
 # so the fast-corner sums are estimates until its fast view is read too.
+sta::worst_slack_cmd max
 foreach pin {clock_trunk_0/A u_clock_ctrl.u_core_clk_mux.u_cell/X} {
     dict for {clock times} [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1] {
         dict for {corner time} $times {
