@@ -26,7 +26,7 @@ config.lef_files = [
     kit + "/sg13g2_stdcell/lef/sg13g2_tech.lef",
     kit + "/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
     kit + "/sg13g2_sram/lef/" + sram + ".lef",
-] + os.environ.get("BLOCK_LEFS", "").split()
+] + [os.path.abspath(lef) for lef in os.environ.get("BLOCK_LEFS", "").split()]
 layout = db.Layout()
 layout.read(out + "/final.def", options)
 top_cell = layout.cell(top)

@@ -2,8 +2,9 @@
 # dtp_top.toml   Depth tracker top level, sign-off settings
 # ------------------------------------------------------------------
 
-include = "signoff/dtp_top.limits.toml"
-design  = "design.json"
+include  = "signoff/dtp_top.limits.toml"
+design   = "design.json"
+patience = 3
 
 [files]
 synth = "build/dtp_top/synth.v"
@@ -91,6 +92,14 @@ reason = "the far side's reset request and its FLUSH state pass the same number 
 # Crossings
 # ------------------------------------------------------------------
 
+# The hclk and link_clk chains end on scan_out on whichever register the
+# stitching reaches last, so this entry names no source and comes first.
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+reason = "scan_out carries chain data only in shift mode, where every chain runs on scan_clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_depth_fifo.core_state", "u_depth_fifo.link_state", "u_depth_fifo.read_gray", "u_depth_fifo.write_gray",
@@ -134,8 +143,3 @@ from   = ["u_clock_ctrl.u_core_reset_sync.held", "u_clock_ctrl.u_link_reset_sync
           "u_regs.ctrl_core_reset", "u_regs.ctrl_link_reset", "u_regs.hresetn_held"]
 reason = "each domain's reset reaches the other domains only as a reset request, through a synchronizer whose first stage it sets asynchronously"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_regs.committed_accum", "u_regs.u_link_reply.u_request_sync.q"]
-to     = ["scan_out"]
-reason = "the hclk and link_clk chains end on scan_out, which carries chain data only in shift mode, where every chain runs on scan_clk"
