@@ -6,10 +6,14 @@ include  = "signoff/dtp_top.limits.toml"
 design   = "design.json"
 patience = 3
 
+# The build folder can be moved for a trial layout (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/dtp_top/synth.v"
-odb   = "build/dtp_top/final.odb"
-gds   = "build/dtp_top/dtp_top.gds"
+synth = "$build/dtp_top/synth.v"
+odb   = "$build/dtp_top/final.odb"
+gds   = "$build/dtp_top/dtp_top.gds"
 
 # ------------------------------------------------------------------
 # Macros
@@ -20,10 +24,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name   = "dtp_quad"
-lef    = "build/dtp_quad/dtp_quad.lef"
-gds    = "build/dtp_quad/dtp_quad.gds"
-lib    = { slow = "build/dtp_quad/dtp_quad_slow.lib", typical = "build/dtp_quad/dtp_quad_typ.lib", fast = "build/dtp_quad/dtp_quad_fast.lib" }
-report = "build/h8/so_quad/report.json"
+lef    = "$build/dtp_quad/dtp_quad.lef"
+gds    = "$build/dtp_quad/dtp_quad.gds"
+lib    = { slow = "$build/dtp_quad/dtp_quad_slow.lib", typical = "$build/dtp_quad/dtp_quad_typ.lib", fast = "$build/dtp_quad/dtp_quad_fast.lib" }
+report = "$build/signoff/dtp_quad/report.json"
 
 # ------------------------------------------------------------------
 # Modes
