@@ -93,6 +93,17 @@ reason = "the far side's reset request and its FLUSH state pass the same number 
 # drop four reached default items.
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+          "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]",
+          "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register has a bit above 15, and bits not listed are ignored on write (interface, access rules); a transfer is taken on htrans[1] alone, so SEQ and NONSEQ are treated alike"
+
+# ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
 
