@@ -58,7 +58,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "link_rst_n",
