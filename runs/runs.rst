@@ -33,8 +33,18 @@ Q7   dtp_quad  sign-off      +0.619    0.000     +0.087    0         0        15
 Q8   dtp_quad  sign-off      +0.678    0.000     +0.111    0         0        157,804 um2, 52.2%  dtp_quad_signoff.rst
 T1   dtp_top   placement     -1.729    -3.458    -0.028    not run   not run  551,750 um2, 37.1%  dtp_top_place.rst
 T2   dtp_top   placement     +0.701    0.000     -0.071    not run   not run  551,988 um2, 37.1%  dtp_top_place.rst
+T3   dtp_top   clock tree    +0.362    0.000     +0.092    not run   not run  not measured        dtp_top_route.rst
+T3   dtp_top   global route  not run   not run   not run   49        not run  not measured        dtp_top_route.rst
+T4   dtp_top   clock tree    +0.677    0.000     +0.145    not run   not run  590,731 um2, 39.7%  dtp_top_route.rst
+T4   dtp_top   global route  -0.314    -0.496    -0.152    0         not run  not measured        dtp_top_route.rst
+T5   dtp_top   clock tree    +0.665    0.000     +0.145    not run   not run  590,903 um2, 39.7%  dtp_top_route.rst
+T5   dtp_top   global route  +0.101    0.000     +0.054    0         not run  not measured        dtp_top_route.rst
+T5   dtp_top   sign-off      +0.577    0.000     -1.264    0         not run  596,098 um2, 40.1%  dtp_top_route.rst
 ===  ========  ============  ========  ========  ========  ========  =======  ==================  =====================
 
 The Q5 sign-off run was stopped after its timing checks, and its slack
-figures were not kept. Global routing and the design rule decks have not
-been run on the top yet.
+figures were not kept. T3 stopped on overflow at global route before any
+timing was taken there, and T4 was taken past the slack gate of global
+route by hand and stopped during antenna repair. The hold figure of T5 is
+its shift mode (func: -0.016 ns), and its design rule decks had not ended
+when the row was written.
