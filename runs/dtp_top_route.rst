@@ -152,9 +152,10 @@ size. The stream now names the block LEFs by absolute path. The same run
 found the hclk and link_clk chains ending on other registers than in the
 draft crossing list, and the entry for ``scan_out`` now names its
 destination only. In the second run crossings, routing, antenna, grid,
-placement, equivalence, the bench and LVS pass, and the static IR drop is
+placement, equivalence, the bench, gate simulation, coverage, the
+constraint checks and LVS pass, and the static IR drop is
 0.09% (1.0 mV) against 1.0%, with the supplies fed over their TopMetal2
-pins. The failures are in slack and electrical.
+pins. The failures are in slack, clocks and electrical.
 
 The worst slack of each mode and corner is given in the following table,
 from the sign-off run on extracted parasitics.
@@ -182,8 +183,9 @@ mean arrival, miss hold by up to 1.26 ns::
     fail hold/shift/slow_1p08V_125C: -1.2644 ns (at least 0), u_regs.quad_stop[3]$_DFFE_PN0P_/Q to u_regs.u_stop_sync.meta[3]$_DFF_PN0_/D; 76 of 10516 endpoints miss
     fail output_hold/shift/slow_1p08V_125C: -0.86437 ns (at least 0), u_regs.remote_data[27]$_DFFE_PN0P_/Q to hrdata[27]; 97 of 116 endpoints miss
 
-The hclk and link_clk roots need the same delay as the core tap, so that
-all three trees arrive together. Electrical fails on nine SRAM data inputs
+The same offset fails the port skew of shift mode (1.515 ns against
+1.2 ns). The hclk and link_clk roots need the same delay as the core tap,
+so that all three trees arrive together. Electrical fails on nine SRAM data inputs
 driven by hold delay cells (0.747 ns of slew against 0.595 ns), on three
 SRAM read-data outputs (87.8 fF against 64 fF) and on 95 ports without a
 buffer, since the top's flow has no ``buffer_ports`` step. Each miss has a
@@ -193,8 +195,7 @@ row in ``signoff/pending``.
 =====================
 
 The design rule decks (main and extra rules) were still running when this
-record was written, and so were the checks after them (gatesim, rtl,
-mutants, clocks, sdc, constrained, exceptions, levels and record). The
+record was written, and so were rtl, mutants, levels, goals and record. The
 partition's own run for ``levels`` (``build/h8/so_quad/report.json``, Q7)
 says OPEN, which leaves the top open at best. The partition has since moved
 to a narrower outline (Q8), and the top has not been rebuilt on it.
