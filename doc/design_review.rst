@@ -16,11 +16,14 @@ findings S1 to S4. Each row gives the failing case, its severity, the fix that
 the specification now carries and the test or run that covers it. A run named
 here is a run of the top-level testbench (tb/) unless another check is named.
 The result column says what that test showed on the design as it stands,
-in the bench runs of CI and the placement runs Q3 and T2. A partial result
-means that the named check ran in part: the flow's supply check, the early
-sign-off checks or the partition's floorplan check passed, while the
-sign-off checks after routing have not been run. R14 is missed: the top
-synthesizes to 17,619 cells (runs/cell_count.rst).
+in the bench runs of CI, the sign-off runs Q8 and T6 and the project's own
+checks on them. R11 rests on the grid, LVS and IR checks of both levels,
+R12 on the flat clock insertion check (SRAM clock pins within 0.060 ns of
+their registers), R13 on the top's hold at both corners, which no tdc_*
+path misses, and S1 on the crossing check of both levels. R14 is missed:
+the top synthesizes to 17,364 cells (runs/cell_count.rst). R15 is partial:
+the FIFO channel holds the FIFO's registers in run T6, but the CI
+floorplan check covers only the partition.
 
 2. Ordinary operation
 =====================
@@ -82,13 +85,13 @@ The findings on budgets are listed in the following table.
 ====  ==============================================  ========  ===========================================  =====================  ========
 Item  Failing case                                    Severity  Fix                                          Test or run            Result
 ====  ==============================================  ========  ===========================================  =====================  ========
-R11   VDDARRAY! of every partition SRAM had no        serious   Metal5 straps cross every partition SRAM     flow supply check,     partial
+R11   VDDARRAY! of every partition SRAM had no        serious   Metal5 straps cross every partition SRAM     flow supply check,     pass
       strap, because only the pin band was strapped.            over both bands, and the FIFO SRAMs get      signoff grid, lvs, ir
                                                                 TopMetal1 stripes over both bands.
-R12   A 0.5 ns SRAM clock lead used most of the       serious   SRAM clock pins within 0.1 ns of their       flat insertion and     not run
+R12   A 0.5 ns SRAM clock lead used most of the       serious   SRAM clock pins within 0.1 ns of their       flat insertion and     pass
       skew limit.                                               registers, SRAM input hold met by delay      skew script
                                                                 cells, skew shared 0.3/0.3/0.2 ns.
-R13   TDC input hold depended on an unstated clock    minor     Port delays count from the mean clock        signoff timing on      partial
+R13   TDC input hold depended on an unstated clock    minor     Port delays count from the mean clock        signoff timing on      pass
       reference and failed by 1.1 ns.                           arrival at the port registers.               tdc_* at both corners
 R14   A plain four-write queue took the top to about  minor     Each queue is four single-write banks of     dtp_top cell count at  missed
       13,150 cells against 12,000.                              four entries.                                first synthesis
@@ -104,7 +107,7 @@ The findings of the second reading are listed in the following table.
 ====  ==============================================  ========  ===========================================  =====================  ========
 Item  Failing case                                    Severity  Fix                                          Test or run            Result
 ====  ==============================================  ========  ===========================================  =====================  ========
-S1    A reset of one domain, asserted                 serious   The other domain's reset enters each         link_reset,            partial
+S1    A reset of one domain, asserted                 serious   The other domain's reset enters each         link_reset,            pass
       asynchronously in the other, cleared a                    crossing end through a reset-request         hclk_reset,
       crossing end inside the setup window of data              synchronizer and acts on its clock edge. A   signoff crossings
       registers that it does not reset, so a mixed              pending copy is used only when no hclk

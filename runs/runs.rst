@@ -40,6 +40,7 @@ T4   dtp_top   global route  -0.314    -0.496    -0.152    0         not run  no
 T5   dtp_top   clock tree    +0.665    0.000     +0.145    not run   not run  590,903 um2, 39.7%  dtp_top_route.rst
 T5   dtp_top   global route  +0.101    0.000     +0.054    0         not run  not measured        dtp_top_route.rst
 T5   dtp_top   sign-off      +0.577    0.000     -1.264    0         not run  596,098 um2, 40.1%  dtp_top_route.rst
+T6   dtp_top   sign-off      +0.267    0.000     -1.342    0         0        597,966 um2, 38.8%  dtp_top_signoff.rst
 ===  ========  ============  ========  ========  ========  ========  =======  ==================  =====================
 
 The Q5 sign-off run was stopped after its timing checks, and its slack
@@ -47,4 +48,5 @@ figures were not kept. T3 stopped on overflow at global route before any
 timing was taken there, and T4 was taken past the slack gate of global
 route by hand and stopped during antenna repair. The hold figure of T5 is
 its shift mode (func: -0.016 ns), and its design rule decks had not ended
-when the row was written.
+when the row was written. T6 is the top built by make on the partition of
+run Q8. Its hold figure is its shift mode (func: -0.002 ns).
