@@ -12,9 +12,10 @@ dtp_top sign-off, run T6
 Run T6 is the top built by make (``make BUILD=build/q52 top-final``) on the
 partition of run Q8, with the flow that became commit 6362687. It differs
 from run T5 (``runs/dtp_top_route.rst``) in the partition, whose outline is
-12.48 um narrower, so the spine is 24.96 um wider. It was judged with
-``signoff run signoff/dtp_top.toml -D build=build/q52 --record``. The
-figures are given in the following table.
+12.48 um narrower, so the spine is 24.96 um wider. The files of Q8 and T6
+were then copied into ``build/``, the partition was signed off again there,
+and the top was judged with ``signoff run signoff/dtp_top.toml --record``.
+The figures are given in the following table.
 
 ====================================  =====================================
 Item                                  T6
@@ -75,7 +76,12 @@ called hresetn a synchronous reset, and ``structure``, on 17 unread AHB
 inputs (``htrans[0]`` and ``hwdata[31:16]``, which no register uses). The
 design file now says that hresetn is asserted asynchronously, and the
 unread inputs are listed with their reason. Both checks pass in the
-recorded run.
+recorded run, which ended::
+
+    SIGNOFF OPEN dtp_top (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv``, which ``signoff run --record``
+writes.
 
 3. Unchecked
 ============

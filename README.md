@@ -41,7 +41,7 @@ parasitics, unless the run is a placement run.
 | Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches | T6, stops-netlist |
 | Partition cells | about 13,000 | 4,477 synthesized, 8,193 routed | Q8 |
 | Top cells | about 12,000 | 17,364 synthesized, 25,767 placed | T6 |
-| Sign-off | SIGNOFF PASS at both levels | dtp_quad PASS, dtp_top T6VERDICT | Q8, T6 |
+| Sign-off | SIGNOFF PASS at both levels | dtp_quad PASS; dtp_top OPEN, 27 checks pass and slack, clocks and electrical are pending | Q8, T6 |
 
 ## Status
 
