@@ -2,30 +2,7 @@
 # check_quad_floorplan.tcl   Placed partition against its floorplan targets
 # ------------------------------------------------------------------
 
-read_db $::env(DB)
-set block  [ord::get_db_block]
-set micron [expr {double([$block getDbUnitsPerMicron])}]
-set failed 0
-
-proc judge {name ok detail} {
-    global failed
-    puts [format "%-4s  %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
-    if {!$ok} {
-        incr failed
-    }
-}
-
-proc box_um {box} {
-    global micron
-    return [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
-                 [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
-}
-
-proc overlaps {a b} {
-    lassign $a ax0 ay0 ax1 ay1
-    lassign $b bx0 by0 bx1 by1
-    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
-}
+source scripts/check_common.tcl
 
 # ------------------------------------------------------------------
 # Targets
@@ -41,13 +18,9 @@ set halo_pins       4.0
 set pin_reach       0.30
 set chain_count     2
 set chain_max       1200
+set signal_bottom   Metal2
 set signal_top      Metal5
 set supply_layer    TopMetal1
-
-set core [box_um [$block getCoreArea]]
-set die  [box_um [$block getDieArea]]
-lassign $core core_x0 core_y0 core_x1 core_y1
-lassign $die die_x0 die_y0 die_x1 die_y1
 
 # ------------------------------------------------------------------
 # SRAM column
@@ -140,44 +113,29 @@ set pin_limit [expr {$die_y0 + $pin_reach * ($die_y1 - $die_y0)}]
 set signal_layers {Metal2 Metal3 Metal4 Metal5}
 set signal_pins 0
 set supply_pins 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [[$box getTechLayer] getName]
-            lassign [box_um $box] x0 y0 x1 y1
-            if {$supply} {
-                incr supply_pins
-                if {$layer ne $supply_layer} {
-                    judge "supply pin layer" 0 "$name on $layer, wants $supply_layer"
-                }
-                continue
-            }
-            incr signal_pins
-            set east [expr {abs($x1 - $die_x1) < 0.01}]
-            set south [expr {$y1 <= $pin_limit}]
-            if {!($east && $south && $layer in $signal_layers)} {
-                judge "pin side" 0 [format "%s at (%.2f, %.2f) on %s, wants east edge below %.1f" $name $x0 $y0 $layer $pin_limit]
-            }
+foreach pin [pin_boxes] {
+    lassign $pin name supply layer box
+    if {$supply} {
+        incr supply_pins
+        if {$layer ne $supply_layer} {
+            judge "supply pin layer" 0 "$name on $layer, wants $supply_layer"
         }
+        continue
+    }
+    incr signal_pins
+    if {$layer eq "none"} {
+        judge "pin side" 0 "$name has no shape"
+        continue
+    }
+    lassign $box x0 y0 x1 y1
+    if {!([edge_of $box] eq "east" && $y1 <= $pin_limit && $layer in $signal_layers)} {
+        judge "pin side" 0 [format "%s at (%.2f, %.2f) on %s, wants east edge below %.1f" $name $x0 $y0 $layer $pin_limit]
     }
 }
 judge "pins" [expr {$signal_pins > 0 && $supply_pins > 0}] "$signal_pins signal and $supply_pins supply pins seen"
 
 # Signal routing stays at or below the partition's top layer
-set layers [split $::env(ROUTING_LAYERS) -]
-judge "routing layers" [expr {[lindex $layers end] eq $signal_top}] "flow routes signals on $::env(ROUTING_LAYERS)"
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $signal_top] getRoutingLevel]} {
-            incr high_wires
-        }
-    }
-}
-judge "signal wires" [expr {$high_wires == 0}] "$high_wires segments above $signal_top"
+judge_routing $signal_bottom $signal_top
 
 # ------------------------------------------------------------------
 # Scan chains
@@ -232,5 +190,4 @@ if {$chains > 0} {
     puts "note  scan chains          not stitched, $scan_flops scan flops"
 }
 
-puts "$failed failed"
-exit [expr {$failed > 0}]
+finish
