@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 26000
+cells = 9000
 
 [limits]
 ir_drop_pct = 2.0
@@ -28,3 +28,11 @@ name           = ["scan_clk"]
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# ------------------------------------------------------------------
+# Outline, 52% standard-cell utilization
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 975000

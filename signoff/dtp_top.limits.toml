@@ -94,3 +94,11 @@ min    = 4.0
 [[goal]]
 figure = "bench_sweep_cycles"
 max    = 1100
+
+# ------------------------------------------------------------------
+# Outline, partitions at 52% around the spine, 1.2:1
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 6071000
