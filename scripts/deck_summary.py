@@ -139,10 +139,13 @@ def antenna(level, path):
     worst = over[0][1][2] if over else 0.0
     standing = len(over) - len(misses)
     if misses or others:
-        print("FAIL antenna strict %s: %d gates over %g, %d other markers, worst ratio %.1f" %
-              (level, len(misses), ANT_B_STANDING, others, worst))
+        print("FAIL antenna strict %s: %d gate%s over %g, %d other markers, worst ratio %.1f" %
+              (level, len(misses), "" if len(misses) == 1 else "s", ANT_B_STANDING, others, worst))
         return 3
-    print("PASS antenna strict %s: no gate over %g (%d between 200 and %g), worst ratio %.1f" %
+    if not over:
+        print("PASS antenna strict %s: no marker, every gate under 200" % level)
+        return 0
+    print("PASS antenna strict %s: no gate over %g, %d between 200 and %g, worst ratio %.1f" %
           (level, ANT_B_STANDING, standing, ANT_B_STANDING, worst))
     return 0
 
