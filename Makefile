@@ -107,7 +107,7 @@ $(TOP)/%.stamp:  SETTINGS = $(call level_env,dtp_top) $(dtp_top_DENSITY) $(dtp_t
 QUAD_SPEF  := $(QUAD)/dtp_quad_slow.spef $(QUAD)/dtp_quad_typ.spef $(QUAD)/dtp_quad_fast.spef
 QUAD_FINAL := $(QUAD)/final.odb $(QUAD)/final.def $(QUAD)/dtp_quad.v $(QUAD_SPEF) $(QUAD)/dtp_quad.gds
 
-.PHONY: quad-synth quad-floorplan quad-scan quad-pdn quad-place quad-cts quad-groute quad-route quad-final
+.PHONY: quad-synth quad-floorplan quad-scan quad-pdn quad-place quad-cts quad-groute quad-route quad-eco quad-final
 .PHONY: quad-abstract quad-image quad-image-routed
 quad-synth:     $(QUAD)/synth.v
 quad-floorplan: $(QUAD)/floorplan.odb
@@ -117,6 +117,7 @@ quad-place:     $(QUAD)/placed.odb
 quad-cts:       $(QUAD)/cts.odb
 quad-groute:    $(QUAD)/groute.odb
 quad-route:     $(QUAD)/routed.odb
+quad-eco:       $(QUAD)/eco.odb
 quad-final:     $(QUAD_FINAL)
 quad-abstract:  $(QUAD_VIEWS)
 
@@ -124,7 +125,7 @@ quad-abstract:  $(QUAD_VIEWS)
 # Leaf clusters of at most 8 sinks within 100 um, buffers every 100 um
 QUAD_CTS := CTS_DIAMETER=100 CTS_DISTANCE=100
 
-$(QUAD)/cts.stamp: $(QUAD)/placed.odb flow/cts.tcl flow/report.tcl $(QUAD_FLOW)
+$(QUAD)/cts.stamp: $(QUAD)/placed.odb flow/cts.tcl flow/sram_clocks.tcl flow/report.tcl $(QUAD_FLOW)
 $(QUAD)/cts.stamp: SETTINGS = $(call level_env,dtp_quad) $(QUAD_CTS)
 $(QUAD)/cts.odb: $(QUAD)/cts.stamp
 	$(call level_env,dtp_quad) FROM=$(QUAD)/placed.odb $(QUAD_CTS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
@@ -139,15 +140,26 @@ $(QUAD)/groute.odb: $(QUAD)/groute.stamp
 # Detailed route
 ROUTE_THREADS := 8
 
-$(QUAD)/route.stamp: $(QUAD)/groute.odb flow/route.tcl $(QUAD_FLOW)
+$(QUAD)/route.stamp: $(QUAD)/groute.odb flow/route.tcl flow/route_steps.tcl $(QUAD_FLOW)
 $(QUAD)/routed.odb: $(QUAD)/route.stamp
 	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/groute.odb \
 	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
+# Hold repair on extracted parasitics, and the changed nets routed again
+ECO_SETTINGS := HOLD_MARGIN=0.05
+
+$(QUAD)/eco.stamp: $(QUAD)/routed.odb flow/extract.tcl flow/eco.tcl flow/route_steps.tcl $(QUAD_FLOW)
+$(QUAD)/eco.stamp: SETTINGS = $(call level_env,dtp_quad) $(ECO_SETTINGS)
+$(QUAD)/eco.odb: $(QUAD)/eco.stamp
+	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/routed.odb SPEF_OUT=$(@D)/routed.spef \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/eco.log
+	$(call level_env,dtp_quad) $(ECO_SETTINGS) CLOCK_TREE=1 FROM=$(QUAD)/routed.odb \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee -a $(@D)/eco.log
+
 # Final database, netlist, parasitics and GDS
-$(QUAD)/final.stamp: $(QUAD)/routed.odb flow/final.tcl flow/stream.py flow/report.tcl $(QUAD_FLOW)
+$(QUAD)/final.stamp: $(QUAD)/eco.odb flow/final.tcl flow/stream.py flow/report.tcl $(QUAD_FLOW)
 $(QUAD_FINAL) &: $(QUAD)/final.stamp
-	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/routed.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(QUAD)/final.log
+	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(QUAD)/final.log
 	TOP=dtp_quad OUT=$(QUAD) $(PYTHON_EXE) flow/stream.py 2>&1 | tee -a $(QUAD)/final.log
 	$(call level_env,dtp_quad) $(QUAD_VIEW_final) FROM=$(QUAD)/final.odb STAGE=final \
 	    $(OPENROAD) flow/report.tcl 2>&1 | tee -a $(QUAD)/final.log
@@ -183,7 +195,7 @@ quad-image-routed: $(QUAD)/final.odb
 TOP_SPEF  := $(TOP)/dtp_top_slow.spef $(TOP)/dtp_top_typ.spef $(TOP)/dtp_top_fast.spef
 TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/dtp_top.v $(TOP_SPEF) $(TOP)/dtp_top.gds
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-diodes top-groute top-route top-final
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-diodes top-groute top-route top-eco top-final
 .PHONY: top-image top-image-routed
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -194,13 +206,14 @@ top-cts:       $(TOP)/cts.odb
 top-diodes:    $(TOP)/diodes.odb
 top-groute:    $(TOP)/groute.odb
 top-route:     $(TOP)/routed.odb
+top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP_FINAL)
 
 # Clock tree
 # Leaf clusters within 100 um, buffers every 200 um across the spine
 TOP_CTS := CTS_DIAMETER=100 CTS_DISTANCE=200
 
-$(TOP)/cts.stamp: $(TOP)/placed.odb flow/dtp_top_cts.tcl flow/report.tcl $(TOP_FLOW)
+$(TOP)/cts.stamp: $(TOP)/placed.odb flow/dtp_top_cts.tcl flow/sram_clocks.tcl flow/report.tcl $(TOP_FLOW)
 $(TOP)/cts.stamp: SETTINGS = $(call level_env,dtp_top) $(TOP_CTS)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call level_env,dtp_top) FROM=$(TOP)/placed.odb $(TOP_CTS) $(OPENROAD) flow/dtp_top_cts.tcl 2>&1 | tee $(@D)/cts.log
@@ -224,15 +237,24 @@ $(TOP)/groute.odb: $(TOP)/groute.stamp
 # Four threads while the partition's own runs share the machine
 TOP_ROUTE_THREADS ?= 4
 
-$(TOP)/route.stamp: $(TOP)/groute.odb flow/route.tcl $(TOP_FLOW)
+$(TOP)/route.stamp: $(TOP)/groute.odb flow/route.tcl flow/route_steps.tcl $(TOP_FLOW)
 $(TOP)/routed.odb: $(TOP)/route.stamp
 	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/groute.odb \
 	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
+# Hold repair on extracted parasitics
+$(TOP)/eco.stamp: $(TOP)/routed.odb flow/extract.tcl flow/eco.tcl flow/route_steps.tcl $(TOP_FLOW)
+$(TOP)/eco.stamp: SETTINGS = $(call level_env,dtp_top) $(ECO_SETTINGS)
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/routed.odb SPEF_OUT=$(@D)/routed.spef \
+	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/eco.log
+	$(call level_env,dtp_top) $(ECO_SETTINGS) CLOCK_TREE=1 FROM=$(TOP)/routed.odb \
+	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/eco.tcl 2>&1 | tee -a $(@D)/eco.log
+
 # Final database, netlist, parasitics and GDS with the partitions' layout
-$(TOP)/final.stamp: $(TOP)/routed.odb flow/final.tcl flow/stream.py flow/report.tcl $(QUAD)/dtp_quad.gds $(TOP_FLOW)
+$(TOP)/final.stamp: $(TOP)/eco.odb flow/final.tcl flow/stream.py flow/report.tcl $(QUAD)/dtp_quad.gds $(TOP_FLOW)
 $(TOP_FINAL) &: $(TOP)/final.stamp
-	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/routed.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
+	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
 	TOP=dtp_top OUT=$(TOP) BLOCK_LEFS=$(QUAD)/dtp_quad.lef BLOCK_GDS=$(QUAD)/dtp_quad.gds \
 	    $(PYTHON_EXE) flow/stream.py 2>&1 | tee -a $(TOP)/final.log
 	$(call level_env,dtp_top) CLOCK_TREE=1 SPEF=$(TOP)/dtp_top FROM=$(TOP)/final.odb STAGE=final \
@@ -304,7 +326,8 @@ bench-bins5:
 	! grep -q "BENCH FAIL" $(BINS5)/run.log
 
 # The steps that CI runs, in order
-CI_STEPS := top-function quad-function bench-bins5 four-state four-state-bad quad-place quad-check quad-check-bad quad-early top-early
+CI_STEPS := top-function quad-function bench-bins5 four-state four-state-bad quad-place quad-check quad-check-bad quad-early top-early \
+            top-check top-check-bad
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -322,3 +345,4 @@ ci:
 
 # The project's own sign-off checks
 include scripts/checks.mk
+include scripts/floorplan.mk

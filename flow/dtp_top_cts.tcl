@@ -66,19 +66,96 @@ place_at $link_mux $centre_x [expr {[$die yMin] + 40 * $micron}]
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
-# SRAM clock pins off the tree
-# The tree builder would give the FIFO SRAMs a macro tree of their own,
-# balanced apart from the registers. Their clock pins join a leaf of their
-# own registers once the leaves are built.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram} continue
-    foreach name {A_CLK B_CLK} {
-        set iterm [$inst findITerm $name]
-        lappend sram_clocks $iterm
-        $iterm disconnect
+# Port buffers
+# Every functional input and output gets a buffer of its own, moved to its
+# pin, and the legalizer finds it a site at the end. Case analysis hides
+# test_mode and scan_en from buffer_ports, so it is lifted for the step. The
+# clock ports get a larger buffer ahead of their root mux, and core_clk's
+# first trunk buffer stands at its pin.
+set core [$block getCoreArea]
+proc at_pin {inst bterm} {
+    global core micron
+    lassign [$bterm getFirstPinLocation] found x y
+    set inset [expr {2 * $micron}]
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    place_at $inst $x $y
+}
+foreach name {hclk link_clk scan_clk} {
+    set bterm [$block findBTerm $name]
+    at_pin [insert_cell [input_loads [$bterm getNet]] sg13g2_buf_8 clock_port_$name 0 0] $bterm
+}
+estimate_parasitics -placement
+set clock_nets [get_nets {core_clk hclk link_clk scan_clk}]
+set_dont_touch $clock_nets
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+unset_dont_touch $clock_nets
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] eq "core_clk"} continue
+    set cells [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+    if {[llength $cells] == 1 && [string match sg13g2_buf_* [[[lindex $cells 0] getMaster] getName]]} {
+        at_pin [lindex $cells 0] $bterm
+    } elseif {[llength $cells] > 0 && [$bterm getIoType] eq "INPUT"} {
+        # An input that repair already fanned out to several buffers
+        at_pin [insert_cell [input_loads $net] sg13g2_buf_2 port_buffer_[$bterm getName] 0 0] $bterm
+    } elseif {[llength $cells] > 0} {
+        lappend unbuffered [$bterm getName]
     }
 }
+if {[llength $unbuffered]} {
+    error "ports without a buffer of their own: $unbuffered"
+}
+
+# FIFO read data beside the SRAM pins
+# Each A_DOUT bit feeds the stream and spare registers through their input
+# logic. That logic and the registers move next to their pin in the
+# channel, so that the SRAM output never drives a long wire.
+# Each level of logic stands 3 um further into the channel and each cell
+# 1 um along it, since the tree builder dropped sinks that shared a spot.
+set moved {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set side [expr {$pin_x > $middle ? 1 : -1}]
+        set nets [list [$iterm getNet]]
+        for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+            set next {}
+            set x [expr {$pin_x + $side * (12 + 3 * $level) * $micron}]
+            set y $pin_y
+            foreach net $nets {
+                foreach load [input_loads $net] {
+                    set cell [$load getInst]
+                    if {[[$cell getMaster] isBlock] || [[$cell getMaster] getName] eq "sg13g2_antennanp"
+                        || [dict exists $moved [$cell getName]]} continue
+                    place_at $cell $x $y
+                    set y [expr {$y + $micron}]
+                    dict set moved [$cell getName] 1
+                    if {[$cell findITerm CLK] eq "NULL"} {
+                        foreach output [$cell getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend next [$output getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+}
+puts "fifo read data: [dict size $moved] cells moved to their SRAM pins"
+
+# SRAM clock pins off the tree
+source flow/sram_clocks.tcl
+set sram_clocks [detach_sram_clocks]
 
 # ------------------------------------------------------------------
 # Trunk
@@ -152,60 +229,8 @@ read_constraints $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# Slow-corner arrival and its clock, midway between early and late
-proc arrival {pin} {
-    sta::worst_slack_cmd max
-    dict for {clock times} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-        return [list [dict get $times slow] $clock]
-    }
-}
-
-# SRAM clock pins onto the leaves
-# Each joins the leaf net of its port's clock within 300 um, with room under
-# the fanout limit, that arrives nearest the mean of the registers on that
-# port (address and data in, and data out on the read port).
-set leaves {}
-foreach pin [sta::all_registers -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL" && ![dict exists $leaves $net] && [llength [input_loads $net]] < 8} {
-        dict set leaves $net $pin
-    }
-}
-foreach iterm $sram_clocks {
-    set name [[$iterm getInst] getName]
-    set side [string index [[$iterm getMTerm] getName] 0]
-    set cells [get_fanin -to [get_pins $name/${side}_ADDR*] -startpoints_only -only_cells -flat]
-    lappend cells {*}[get_fanin -to [get_pins -quiet $name/${side}_DIN*] -startpoints_only -only_cells -flat]
-    lappend cells {*}[get_fanout -from [get_pins -quiet $name/${side}_DOUT*] -endpoints_only -only_cells -flat]
-    set times {}
-    foreach cell [lsort -unique $cells] {
-        set clock [get_pins -quiet [get_full_name $cell]/CLK]
-        if {[llength $clock]} {
-            lassign [arrival $clock] time domain
-            lappend times $time
-        }
-    }
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    dict for {net pin} $leaves {
-        lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
-        lassign [arrival $pin] time clock
-        if {$clock ne $domain || abs($leaf_x - $x) + abs($leaf_y - $y) > 300 * $micron} continue
-        set off [expr {abs($time - $target)}]
-        if {$best eq "" || $off < $best_off} {
-            set best $net
-            set best_off $off
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf with room within 300 um of $name/${side}_CLK"
-    }
-    $iterm connect $best
-    dict unset leaves $best
-    puts [format "%s/%s_CLK joins %s, %.3f ns from the mean of its %d registers" $name $side [$best getName] [expr {$best_off * 1e9}] [llength $times]]
-}
-estimate_parasitics -placement
+# SRAM clock pins onto the leaves, each within 300 um
+attach_sram_clocks $sram_clocks 300
 
 # ------------------------------------------------------------------
 # Match to the partitions
@@ -233,48 +258,124 @@ set inside [expr {$inside * 1e-9}]
 proc partition_mean {inside} {
     set times {}
     foreach q {0 1 2 3} {
-        lappend times [expr {[lindex [arrival [get_pins u_quad$q/core_clk]] 0] + $inside}]
+        lappend times [expr {[lindex [sram_leaf_arrival [get_pins u_quad$q/core_clk]] 0] + $inside}]
     }
     return [expr {[tcl::mathop::+ {*}$times] / 4}]
 }
 
-# Delay cells go on the tap when the top's leaves are early, and on both
-# arms when they are late, largest first. A cell that overshoots by more
-# than 0.05 ns is taken out again and the next smaller one tried.
+# Delay cells ahead of the given pins until the lead, the command's result,
+# is under 0.05 ns, largest cell first. The pins command gets the lead and
+# may name no pin, which ends the match. A cell that overshoots by more than
+# 0.05 ns is taken out again and the next smaller one tried.
 set delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set added 0
-foreach master $delays {
-    while 1 {
-        set lead [expr {[partition_mean $inside] - [top_mean]}]
-        puts [format "match: partitions %.3f ns, top registers %.3f ns" [expr {[partition_mean $inside] * 1e9}] [expr {[top_mean] * 1e9}]]
-        if {abs($lead) < 0.05e-9} break
-        if {abs($lead) > 3e-9} {
-            error "the top's leaves are [format %.3f [expr {$lead * 1e9}]] ns from the partitions, beyond the budgets"
-        }
-        set cells {}
-        foreach load [expr {$lead > 0 ? [list $tap] : $arms}] {
-            lassign [$load getLocation] x y
-            lappend cells [insert_cell [list [$load findITerm A]] $master clock_delay_$added $x [expr {$y + 4 * $micron}]]
-            incr added
-        }
-        estimate_parasitics -placement
-        set after [expr {[partition_mean $inside] - [top_mean]}]
-        if {$after * $lead < 0 && abs($after) > 0.05e-9} {
-            foreach cell $cells {
-                set in  [[$cell findITerm A] getNet]
-                set out [[$cell findITerm X] getNet]
-                foreach iterm [input_loads $out] {
-                    $iterm disconnect
-                    $iterm connect $in
-                }
-                odb::dbInst_destroy $cell
-                odb::dbNet_destroy $out
+proc delay_to_match {label lead_command pins_command} {
+    global delays added micron
+    foreach master $delays {
+        while 1 {
+            set lead [{*}$lead_command]
+            puts [format "%s: lead %.3f ns" $label [expr {$lead * 1e9}]]
+            if {abs($lead) < 0.05e-9} return
+            if {abs($lead) > 3e-9} {
+                error [format "%s: lead of %.3f ns, beyond the budgets" $label [expr {$lead * 1e9}]]
+            }
+            set pins [{*}$pins_command $lead]
+            if {[llength $pins] == 0} return
+            set cells {}
+            foreach pin $pins {
+                lassign [[$pin getInst] getLocation] x y
+                lappend cells [insert_cell [list $pin] $master clock_delay_$added $x [expr {$y + 4 * $micron}]]
+                incr added
             }
             estimate_parasitics -placement
-            break
+            set after [{*}$lead_command]
+            if {$after * $lead < 0 && abs($after) > 0.05e-9} {
+                foreach cell $cells {
+                    set in  [[$cell findITerm A] getNet]
+                    set out [[$cell findITerm X] getNet]
+                    foreach iterm [input_loads $out] {
+                        $iterm disconnect
+                        $iterm connect $in
+                    }
+                    odb::dbInst_destroy $cell
+                    odb::dbNet_destroy $out
+                }
+                estimate_parasitics -placement
+                break
+            }
         }
     }
 }
+
+# The tap is delayed when the top's leaves are early, both arms when late
+proc partition_lead {} {
+    return [expr {[partition_mean $::inside] - [top_mean]}]
+}
+proc match_pins {lead} {
+    set loads [expr {$lead > 0 ? [list $::tap] : $::arms}]
+    return [lmap load $loads {$load findITerm A}]
+}
+delay_to_match match partition_lead match_pins
+
+# ------------------------------------------------------------------
+# Shift-mode balance
+# ------------------------------------------------------------------
+
+# In shift mode every domain runs on scan_clk, and paths from hclk and
+# link_clk registers into core synchronizers and to the ports are timed.
+# Delay cells on the scan input of the hclk and link_clk root muxes bring
+# each tree's mean arrival to the core registers'. Func mode, where those
+# clocks are asynchronous to core_clk, keeps its roots as they are.
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name shift_balance -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks shift_balance]
+estimate_parasitics -placement
+
+# Clock pins reached from a root net through clock buffers and delay cells
+proc tree_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [input_loads $net] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            } elseif {![string match *lgcp* $master] && $master ne "sg13g2_antennanp"} {
+                lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set times [lmap pin $pins {lindex [sram_leaf_arrival $pin] 0}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set core_sinks [tree_sinks [[$core_mux findITerm X] getNet]]
+foreach name {hclk link_clk} {
+    set mux [$block findInst u_clock_ctrl.u_${name}_mux.u_cell]
+    set ::shift_sinks [tree_sinks [[$mux findITerm X] getNet]]
+    set ::shift_input [$mux findITerm A1]
+    proc shift_lead {} {
+        return [expr {[mean_arrival $::core_sinks] - [mean_arrival $::shift_sinks]}]
+    }
+    proc shift_pins {lead} {
+        return [expr {$lead > 0 ? [list $::shift_input] : {}}]
+    }
+    puts [format "shift balance: %d core sinks, %d %s sinks" [llength $core_sinks] [llength $::shift_sinks] $name]
+    delay_to_match "shift $name" shift_lead shift_pins
+}
+delete_clock [get_clocks shift_balance]
+
+# Constraints of func mode again, with the scan enable free for repair
+read_constraints $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------
 # Timing repair on the built tree
@@ -283,6 +384,7 @@ foreach master $delays {
 # SRAM input hold (about 1 ns at the slow corner) takes delay cells
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
+repair_design -slew_margin 20
 
 # Test mode net
 # Case analysis holds test_mode constant, so repair passes over its net,

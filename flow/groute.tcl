@@ -53,6 +53,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin 45 -slew_margin 20
 repair_timing -hold -hold_margin 0.03
+
+# Hold delay cells have slow edges, so none may drive an SRAM pin or a long
+# wire directly, and slew is repaired again behind them.
+repair_design -cap_margin 45 -slew_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/groute_congestion.rpt
 
