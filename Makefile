@@ -148,7 +148,7 @@ $(QUAD)/routed.odb: $(QUAD)/route.stamp
 # Hold repair on extracted parasitics, and the changed nets routed again
 ECO_SETTINGS := HOLD_MARGIN=0.05
 
-$(QUAD)/eco.stamp: $(QUAD)/routed.odb flow/extract.tcl flow/eco.tcl flow/route_steps.tcl $(QUAD_FLOW)
+$(QUAD)/eco.stamp: $(QUAD)/routed.odb flow/extract.tcl flow/eco.tcl flow/corner_spef.py flow/route_steps.tcl $(QUAD_FLOW)
 $(QUAD)/eco.stamp: SETTINGS = $(call level_env,dtp_quad) $(ECO_SETTINGS)
 $(QUAD)/eco.odb: $(QUAD)/eco.stamp
 	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/routed.odb SPEF_OUT=$(@D)/routed.spef \
@@ -243,7 +243,7 @@ $(TOP)/routed.odb: $(TOP)/route.stamp
 	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
 # Hold repair on extracted parasitics
-$(TOP)/eco.stamp: $(TOP)/routed.odb flow/extract.tcl flow/eco.tcl flow/route_steps.tcl $(TOP_FLOW)
+$(TOP)/eco.stamp: $(TOP)/routed.odb flow/extract.tcl flow/eco.tcl flow/corner_spef.py flow/route_steps.tcl $(TOP_FLOW)
 $(TOP)/eco.stamp: SETTINGS = $(call level_env,dtp_top) $(ECO_SETTINGS)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/routed.odb SPEF_OUT=$(@D)/routed.spef \

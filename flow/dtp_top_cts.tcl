@@ -381,8 +381,11 @@ estimate_parasitics -placement
 # Timing repair on the built tree
 # ------------------------------------------------------------------
 
-# SRAM input hold (about 1 ns at the slow corner) takes delay cells
-repair_timing -setup -setup_margin 0.1
+# SRAM input hold (about 1 ns at the slow corner) takes delay cells. The
+# setup margin is wider than the partition's, because the FIFO's stream
+# controls fan out along both SRAMs on weak cells, and routed wires took
+# 0.25 ns more from them than the estimate.
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.15
 repair_design -slew_margin 20
 

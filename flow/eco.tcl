@@ -12,13 +12,14 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
 # Parasitics
 # Extracted in a session of their own, since extraction rewrites the wires
-# that the router reads here. The kit has one set of extraction rules, so
-# every corner reads the same nominal file. Sign-off's fast corner takes
-# about 11% less capacitance, which the hold margin covers.
+# that the router reads here. The kit's rules are nominal, so each corner
+# reads a copy with sign-off's capacitance of that corner.
 define_process_corner -ext_model_index 0 nominal
 proc read_parasitics {file} {
     foreach corner $::corners {
-        read_spef -corner $corner $file
+        set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        exec python3 flow/corner_spef.py $file.spef ${file}_$corner.spef $factor
+        read_spef -corner $corner ${file}_$corner.spef
     }
 }
 
@@ -31,7 +32,7 @@ proc slack_line {label} {
 }
 
 # Timing on the routed wires
-read_parasitics $out/routed.spef
+read_parasitics $out/routed
 slack_line before
 
 # Cells and connections before repair
@@ -51,15 +52,15 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [net_pins $net]
 }
 
-# Electrical and hold repair
-# The margin covers the fast corner's lighter wires at sign-off and the
-# detours of the reroute. Hold takes buffers only, since a delay cell's slow
-# edge could break the slew limit at an SRAM pin, and slew cannot be
-# repaired behind it here: repair_design stops with RSZ-0074 on a net that
-# hold repair has changed before the global routes are updated.
+# Setup and hold repair
+# The margins cover the detours of the reroute. Hold takes buffers only,
+# since a delay cell's slow edge could break the slew limit at an SRAM pin.
+# repair_design is left out: after repair_timing it stops with RSZ-0074 on a
+# net whose stored global route misses a pin, and before it repair_timing
+# finds no path. Electrical limits are met before this stage.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05
 set_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
@@ -78,36 +79,45 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed lose their wires
+# Nets whose pins changed lose their wires. Incremental global routing
+# may have taken some already.
+set changed 0
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-                set changed 1
-                break
-            }
+    set moved [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+            set moved 1
         }
     }
-    if {$changed && [$net getWire] ne "NULL"} {
+    if {!$moved} continue
+    incr changed
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr touched
     }
 }
-puts "eco: $touched nets to route again"
+puts "eco: $changed nets changed, $touched of them lose their wires"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
-# Detailed route of the changed nets, with antenna repair and fill
-route_and_fill eco
+# Detailed route of the changed nets, with antenna repair and fill. With
+# nothing changed, the routed wires stand and only the fill goes back.
+if {$changed} {
+    route_and_fill eco
+} else {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    check_supplies eco
+}
 
 write_db $out/eco.odb
 
 # Timing on the new wires
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $out/eco.spef
-read_parasitics $out/eco.spef
+read_parasitics $out/eco
 slack_line after
