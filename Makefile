@@ -145,7 +145,8 @@ $(QUAD)/routed.odb: $(QUAD)/route.stamp
 	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/groute.odb \
 	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
-# Hold repair on extracted parasitics, and the changed nets routed again
+# Timing repair on extracted parasitics, hold in shift mode and then setup
+# and hold in func mode, each session routing the changed nets again
 ECO_SETTINGS := HOLD_MARGIN=0.05
 
 $(QUAD)/eco.stamp: $(QUAD)/routed.odb flow/extract.tcl flow/eco.tcl flow/corner_spef.py flow/route_steps.tcl $(QUAD_FLOW)
@@ -153,7 +154,11 @@ $(QUAD)/eco.stamp: SETTINGS = $(call level_env,dtp_quad) $(ECO_SETTINGS)
 $(QUAD)/eco.odb: $(QUAD)/eco.stamp
 	$(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/routed.odb SPEF_OUT=$(@D)/routed.spef \
 	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/eco.log
-	$(call level_env,dtp_quad) $(ECO_SETTINGS) CLOCK_TREE=1 FROM=$(QUAD)/routed.odb \
+	$(call level_env,dtp_quad) $(ECO_SETTINGS) CLOCK_TREE=1 MODE=shift SDC=$(subst _func,_shift,$(dtp_quad_SDC)) \
+	    FROM=$(QUAD)/routed.odb PARASITICS=$(@D)/routed ECO_OUT=$(@D)/eco_shift.odb \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee -a $(@D)/eco.log
+	$(call level_env,dtp_quad) $(ECO_SETTINGS) CLOCK_TREE=1 MODE=func \
+	    FROM=$(@D)/eco_shift.odb PARASITICS=$(@D)/eco_shift ECO_OUT=$@ \
 	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee -a $(@D)/eco.log
 
 # Final database, netlist, parasitics and GDS
@@ -248,7 +253,11 @@ $(TOP)/eco.stamp: SETTINGS = $(call level_env,dtp_top) $(ECO_SETTINGS)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/routed.odb SPEF_OUT=$(@D)/routed.spef \
 	    $(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/eco.log
-	$(call level_env,dtp_top) $(ECO_SETTINGS) CLOCK_TREE=1 FROM=$(TOP)/routed.odb \
+	$(call level_env,dtp_top) $(ECO_SETTINGS) CLOCK_TREE=1 MODE=shift SDC=$(subst _func,_shift,$(dtp_top_SDC)) \
+	    FROM=$(TOP)/routed.odb PARASITICS=$(@D)/routed ECO_OUT=$(@D)/eco_shift.odb \
+	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/eco.tcl 2>&1 | tee -a $(@D)/eco.log
+	$(call level_env,dtp_top) $(ECO_SETTINGS) CLOCK_TREE=1 MODE=func \
+	    FROM=$(@D)/eco_shift.odb PARASITICS=$(@D)/eco_shift ECO_OUT=$@ \
 	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/eco.tcl 2>&1 | tee -a $(@D)/eco.log
 
 # Final database, netlist, parasitics and GDS with the partitions' layout
@@ -346,3 +355,4 @@ ci:
 # The project's own sign-off checks
 include scripts/checks.mk
 include scripts/floorplan.mk
+include scripts/handoff.mk

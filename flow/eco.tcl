@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.tcl   Hold repair on extracted parasitics, then reroute
+# eco.tcl   Timing repair on extracted parasitics, then reroute
 # ------------------------------------------------------------------
 
 source flow/open.tcl
@@ -23,8 +23,11 @@ proc read_parasitics {file} {
     }
 }
 
+# One mode a session, since the constraints' port delays count from a
+# reference pin that a second mode's constraints cannot replace
+set mode $::env(MODE)
 proc slack_line {label} {
-    set line [format "%-7s setup slow %+.3f ns" $label [sta::worst_slack -max -scene slow]]
+    set line [format "%-6s %-5s setup slow %+.3f ns" $label $::mode [sta::worst_slack -max -scene slow]]
     foreach corner $::corners {
         append line [format ", hold %s %+.3f ns" $corner [sta::worst_slack -min -scene $corner]]
     }
@@ -32,7 +35,7 @@ proc slack_line {label} {
 }
 
 # Timing on the routed wires
-read_parasitics $out/routed
+read_parasitics $::env(PARASITICS)
 slack_line before
 
 # Cells and connections before repair
@@ -53,14 +56,17 @@ foreach net [$block getNets] {
 }
 
 # Setup and hold repair
-# The margins cover the detours of the reroute. Hold takes buffers only,
+# Setup in func mode only, since shift mode runs at 40 ns. The margins
+# cover the detours of the reroute. Hold takes buffers only,
 # since a delay cell's slow edge could break the slew limit at an SRAM pin.
 # repair_design is left out: after repair_timing it stops with RSZ-0074 on a
 # net whose stored global route misses a pin, and before it repair_timing
 # finds no path. Electrical limits are met before this stage.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 0.05
+}
 set_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
@@ -101,23 +107,24 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $changed nets changed, $touched of them lose their wires"
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/eco_${mode}_congestion.rpt
 
 # Detailed route of the changed nets, with antenna repair and fill. With
 # nothing changed, the routed wires stand and only the fill goes back.
 if {$changed} {
-    route_and_fill eco
+    route_and_fill eco_$mode
 } else {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
-    check_supplies eco
+    check_supplies eco_$mode
 }
 
-write_db $out/eco.odb
+write_db $::env(ECO_OUT)
 
 # Timing on the new wires
+set after [file rootname $::env(ECO_OUT)]
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $out/eco.spef
-read_parasitics $out/eco
+write_spef $after.spef
+read_parasitics $after
 slack_line after
