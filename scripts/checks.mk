@@ -68,12 +68,21 @@ QUAD_NETLIST    ?= $(QUAD)/dtp_quad.v
 TOP_PARASITICS  ?= $(TOP)/dtp_top
 QUAD_PARASITICS ?= $(QUAD)/dtp_quad
 FLAT            := $(CHECKS)/flat
+FLAT_CASE       := tests/cases/flat_join
 FLAT_STA         = timeout 3600 sta -no_init -threads $(CHECK_THREADS) -exit
+
+.PHONY: flat-parasitics flat-parasitics-bad flat-parasitics-case
 
 # Environment of a session of one mode and corner
 flat_env = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(TOP_NETLIST) QUAD_NETLIST=$(QUAD_NETLIST) \
-           TOP_SPEF=$(TOP_PARASITICS)_$(2).spef QUAD_SPEF=$(QUAD_PARASITICS)_$(2).spef \
+           PARASITICS=$(FLAT)/parasitics_$(2).spef \
            SDC=constraints/dtp_top_$(1).sdc UNCERTAINTY=$(FLAT)/uncertainty_$(1).tcl
+
+# A session's script, log and check, with its verdicts, and the first error
+# of a session that stopped without a FAIL line
+flat_session = $(FLAT_STA) scripts/$(1).tcl > $(2) 2>&1 || { failed=1; grep -q "^FAIL" $(2) || \
+                   echo "FAIL $(3): stopped, $$(grep -m1 "^Error" $(2) || echo "no error") in $(2)"; }; \
+               grep "^PASS\|^FAIL" $(2) || { echo "FAIL $(3): no verdict in $(2)"; failed=1; }
 
 CLOCK_LIMITS := INSERTION_NS=5.1 SKEW_NS=0.8 SRAM_NS=0.1
 
@@ -81,36 +90,67 @@ $(FLAT)/uncertainty_%.tcl: signoff/dtp_top.limits.toml scripts/locked_uncertaint
 	mkdir -p $(@D)
 	python3 scripts/locked_uncertainty.py $< $* > $@
 
+# Parasitics of both levels in one file per corner, joined at the partition
+# pins. The SPEFs are read without being prerequisites, since make would
+# otherwise check the flow stages that write them.
+$(FLAT)/parasitics_%.spef: scripts/join_spef.py FORCE
+	mkdir -p $(@D)
+	python3 scripts/join_spef.py $(TOP_PARASITICS)_$*.spef $(QUAD_PARASITICS)_$*.spef $@ | tee $(FLAT)/join_$*.log
+
+FLAT_PARASITICS := $(FLAT)/parasitics_slow.spef $(FLAT)/parasitics_fast.spef
+
+flat-parasitics: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl
+	failed=0; \
+	for corner in slow fast; do \
+	    $(call flat_env,func,$$corner) $(call flat_session,flat_open,$(FLAT)/annotation_$$corner.log,flat parasitics $$corner); \
+	    grep "^unannotated" $(FLAT)/annotation_$$corner.log || true; \
+	done; \
+	test $$failed -eq 0
+
+# The partition's net on res_valid left out of its file
+flat-parasitics-bad:
+	mkdir -p $(FLAT)
+	awk -f tests/cases/flat_parasitics_bad.awk $(QUAD_PARASITICS)_slow.spef > $(FLAT)/dtp_quad_bad_slow.spef
+	! python3 scripts/join_spef.py $(TOP_PARASITICS)_slow.spef $(FLAT)/dtp_quad_bad_slow.spef $(FLAT)/parasitics_bad.spef \
+	    > $(FLAT)/parasitics_bad.log 2>&1
+	grep "^FAIL flat parasitics: u_quad0:res_valid: " $(FLAT)/parasitics_bad.log
+	@echo "missing partition side caught"
+
+# A small top with four copies of a small partition, joined and annotated
+flat-parasitics-case:
+	mkdir -p $(FLAT)/case
+	python3 scripts/join_spef.py $(FLAT_CASE)/dtp_top.spef $(FLAT_CASE)/dtp_quad.spef $(FLAT)/case/parasitics.spef
+	CORNER=slow TOP_NETLIST=$(FLAT_CASE)/dtp_top.v QUAD_NETLIST=$(FLAT_CASE)/dtp_quad.v \
+	    PARASITICS=$(FLAT)/case/parasitics.spef SDC=$(FLAT_CASE)/dtp_top.sdc UNCERTAINTY=/dev/null \
+	    $(FLAT_STA) scripts/flat_open.tcl > $(FLAT)/case/annotation.log 2>&1
+	grep "^PASS flat parasitics slow" $(FLAT)/case/annotation.log
+
 # One session for each mode and corner, since several corners in one
 # session mix their clock latencies
-flat-timing: $(FLAT)/uncertainty_func.tcl $(FLAT)/uncertainty_shift.tcl
+flat-timing: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl $(FLAT)/uncertainty_shift.tcl
 	failed=0; \
 	for mode in func shift; do \
 	    for corner in slow fast; do \
-	        log=$(FLAT)/timing_$${mode}_$$corner.log; \
-	        $(call flat_env,$$mode,$$corner) $(FLAT_STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	        grep "^PASS\|^FAIL" $$log || { grep -m1 "^Error" $$log; echo "FAIL flat timing $$mode $$corner: no verdict in $$log"; failed=1; }; \
+	        $(call flat_env,$$mode,$$corner) $(call flat_session,flat_timing,$(FLAT)/timing_$${mode}_$$corner.log,flat timing $$mode $$corner); \
 	    done; \
 	done; \
 	test $$failed -eq 0
 
-clock-insertion: $(FLAT)/uncertainty_func.tcl
+clock-insertion: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl
 	failed=0; \
 	for corner in slow fast; do \
-	    log=$(FLAT)/clock_$$corner.log; \
-	    $(call flat_env,func,$$corner) $(CLOCK_LIMITS) $(FLAT_STA) scripts/clock_insertion.tcl > $$log 2>&1 || failed=1; \
-	    grep "^PASS\|^FAIL" $$log || { grep -m1 "^Error" $$log; echo "FAIL clock insertion $$corner: no verdict in $$log"; failed=1; }; \
+	    $(call flat_env,func,$$corner) $(CLOCK_LIMITS) $(call flat_session,clock_insertion,$(FLAT)/clock_$$corner.log,clock insertion $$corner); \
 	done; \
 	test $$failed -eq 0
 
 # One SRAM of partition 0 half again slower than its view
-flat-timing-bad: $(FLAT)/uncertainty_func.tcl
+flat-timing-bad: $(FLAT)/parasitics_slow.spef $(FLAT)/uncertainty_func.tcl
 	! $(call flat_env,func,slow) SDC=tests/cases/flat_timing_bad.sdc $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/timing_bad.log 2>&1
 	grep "^FAIL flat timing func slow: setup -" $(FLAT)/timing_bad.log
 	@echo "late SRAM read caught"
 
 # Quadrant 0's clock gate eight times slower than its cell
-clock-insertion-bad: $(FLAT)/uncertainty_func.tcl
+clock-insertion-bad: $(FLAT)/parasitics_slow.spef $(FLAT)/uncertainty_func.tcl
 	! $(call flat_env,func,slow) SDC=tests/cases/clock_insertion_bad.sdc $(CLOCK_LIMITS) $(FLAT_STA) scripts/clock_insertion.tcl > $(FLAT)/clock_bad.log 2>&1
 	grep "^FAIL clock skew slow" $(FLAT)/clock_bad.log
 	@echo "slow quadrant gate caught"
