@@ -67,11 +67,12 @@ TOP_NETLIST     ?= $(TOP)/dtp_top.v
 QUAD_NETLIST    ?= $(QUAD)/dtp_quad.v
 TOP_PARASITICS  ?= $(TOP)/dtp_top
 QUAD_PARASITICS ?= $(QUAD)/dtp_quad
+QUAD_LIBS       ?= $(QUAD)/dtp_quad
 FLAT            := $(CHECKS)/flat
 FLAT_CASE       := tests/cases/flat_join
 FLAT_STA         = timeout 3600 sta -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: flat-parasitics flat-parasitics-bad flat-parasitics-case
+.PHONY: flat-parasitics flat-parasitics-bad flat-parasitics-case clock-summary boundary-paths
 
 # Environment of a session of one mode and corner
 flat_env = MODE=$(1) CORNER=$(2) TOP_NETLIST=$(TOP_NETLIST) QUAD_NETLIST=$(QUAD_NETLIST) \
@@ -154,6 +155,37 @@ clock-insertion-bad: $(FLAT)/parasitics_slow.spef $(FLAT)/uncertainty_func.tcl
 	! $(call flat_env,func,slow) SDC=tests/cases/clock_insertion_bad.sdc $(CLOCK_LIMITS) $(FLAT_STA) scripts/clock_insertion.tcl > $(FLAT)/clock_bad.log 2>&1
 	grep "^FAIL clock skew slow" $(FLAT)/clock_bad.log
 	@echo "slow quadrant gate caught"
+
+# Insertion delay of every clock for the integration notes, failing only on
+# a clock that reaches no sink
+SUMMARY_CLOCKS := func:core_clk,hclk,link_clk shift:scan_clk
+
+clock-summary: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl $(FLAT)/uncertainty_shift.tcl
+	failed=0; \
+	for entry in $(SUMMARY_CLOCKS); do \
+	    mode=$${entry%%:*}; \
+	    for corner in slow fast; do \
+	        summary=$(FLAT)/clock_summary_$${mode}_$$corner; \
+	        $(call flat_env,$$mode,$$corner) CLOCKS="$$(echo $${entry#*:} | tr , ' ')" SUMMARY=$$summary.txt \
+	            $(call flat_session,clock_summary,$$summary.log,clock summary $$mode $$corner); \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
+# Worst paths at the partition pins, first through the partition's timing
+# view with the top's own parasitics, then flat through the same pins
+boundary-paths: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl
+	failed=0; \
+	for corner in slow fast; do \
+	    view=$(FLAT)/boundary_view_$$corner; \
+	    $(call flat_env,func,$$corner) QUAD_VIEW=$(QUAD_LIBS)_$$corner.lib PARASITICS=$(TOP_PARASITICS)_$$corner.spef \
+	        VIEW_PATHS=$$view.tsv $(call flat_session,boundary_paths,$$view.log,boundary view $$corner); \
+	    $(call flat_env,func,$$corner) VIEW_PATHS=$$view.tsv BOUNDARY_PATHS=$(FLAT)/boundary_paths_$$corner.tsv \
+	        $(call flat_session,boundary_paths,$(FLAT)/boundary_flat_$$corner.log,boundary paths $$corner); \
+	done; \
+	test $$failed -eq 0
+	python3 scripts/boundary_table.py text $(FLAT)/boundary_paths_slow.tsv $(FLAT)/boundary_paths_fast.tsv | tee $(FLAT)/boundary_paths.txt
+	python3 scripts/boundary_table.py rst $(FLAT)/boundary_paths_slow.tsv $(FLAT)/boundary_paths_fast.tsv > $(FLAT)/boundary_paths.rst
 
 # ------------------------------------------------------------------
 # Scan shift through the netlists of both levels

@@ -15,9 +15,14 @@ read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
 read_liberty $kit/sg13g2_sram/lib/$sram.lib
 
 # Netlists
-# The partition comes in as its netlist, never as its timing view, so that
-# its own registers and tree are timed.
-read_verilog $::env(QUAD_NETLIST)
+# The partition comes in as its netlist, so that its own registers and tree
+# are timed. With QUAD_VIEW it comes in as its timing view instead, as the
+# top's own flow reads it, to compare the two.
+if {[info exists ::env(QUAD_VIEW)]} {
+    read_liberty $::env(QUAD_VIEW)
+} else {
+    read_verilog $::env(QUAD_NETLIST)
+}
 read_verilog $::env(TOP_NETLIST)
 link_design dtp_top
 
@@ -26,7 +31,8 @@ if {[llength $partitions] != 4} {
     error "[llength $partitions] partition instances linked, 4 expected"
 }
 
-# Parasitics of both levels, joined at the partition pins into one file
+# Parasitics, of both levels joined at the partition pins, or the top's own
+# with the timing view
 # A net or pin that the file names and the netlist lacks means that the two
 # come from different runs, so it stops the check.
 sta::redirect_string_begin
