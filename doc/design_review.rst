@@ -12,18 +12,27 @@ Design review record
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who reported faults that they could show with
 a failing case. A second reading of the plan against the requirements added
-findings S1 to S4. Each row gives the failing case, its severity, the fix that
-the specification now carries and the test or run that covers it. A run named
-here is a run of the top-level testbench (tb/) unless another check is named.
-The result column says what that test showed on the design as it stands,
-in the bench runs of CI, the sign-off runs Q8 and T6 and the project's own
-checks on them. R11 rests on the grid, LVS and IR checks of both levels,
-R12 on the flat clock insertion check (SRAM clock pins within 0.060 ns of
-their registers), R13 on the top's hold at both corners, which no tdc_*
-path misses, and S1 on the crossing check of both levels. R14 is missed:
-the top synthesizes to 17,364 cells (runs/cell_count.rst). R15 is partial:
-the FIFO channel holds the FIFO's registers in run T6, but the CI
-floorplan check covers only the partition.
+findings S1 to S4. Each row gives the failing case, its severity, the fix
+that the specification now carries and the test or run that covers it. A run
+named here is a run of the top-level testbench (tb/) unless another check is
+named.
+
+The result column is that of the release run: the sign-off runs Q10
+(partition) and T9 (top), made by ``make signoff`` on a clean checkout of
+commit 13ec8eb, with the bench runs and floorplan checks of CI and the
+project's own checks on them. R11 rests on the grid, LVS and IR checks of
+both levels, R12 on the flat clock insertion check (SRAM clock pins within
+T9-FIGURE ns of their registers), R13 on the top's hold at both corners on
+the tdc_* inputs, and S1 on the crossing check of both levels. R14 is
+missed: the top synthesizes to 17,364 cells in run T6 against 12,000, and to
+T9-FIGURE in run T9 on the same RTL, mostly for the queue storage and the
+event counters (Cell counts at the first synthesis, section 3). R15 rests on
+the top floorplan check of CI (``make top-check`` with
+``scripts/check_top_floorplan.tcl``, and its bad case
+``make top-check-bad``), which holds the two FIFO SRAMs upright at the south
+end of the spine with their pins facing a 90 um channel, and on the top's
+clock tree stage, which places the FIFO's read-data logic and registers in
+that channel.
 
 2. Ordinary operation
 =====================
@@ -95,7 +104,7 @@ R13   TDC input hold depended on an unstated clock    minor     Port delays coun
       reference and failed by 1.1 ns.                           arrival at the port registers.               tdc_* at both corners
 R14   A plain four-write queue took the top to about  minor     Each queue is four single-write banks of     dtp_top cell count at  missed
       13,150 cells against 12,000.                              four entries.                                first synthesis
-R15   The 90 um FIFO channel could be a plain         minor     The FIFO's pointers, synchronizers and       floorplan check in CI  partial
+R15   The 90 um FIFO channel could be a plain         minor     The FIFO's pointers, synchronizers and       floorplan check in CI  pass
       channel, over the 40 um limit.                            registers are placed in it.
 ====  ==============================================  ========  ===========================================  =====================  ========
 

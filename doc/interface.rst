@@ -2,9 +2,9 @@
 .. interface.rst   Ports, registers and ordering rules
 .. ------------------------------------------------------------------
 
-================================
+==================================
 Carmel-DTP depth tracker interface
-================================
+==================================
 
 1. Top-level ports
 ==================
@@ -48,13 +48,23 @@ scan_out              out  16     scan_clk  chain outputs, south edge
 
 The chains are assigned as follows: chains 2q and 2q+1 run through
 partition q, chains 8 to 13 through the top's core domain, chain 14 through
-the hclk domain and chain 15 through the link domain.
+the hclk domain and chain 15 through the link domain. In shift mode scan_clk
+reaches the registers of all three domains at one mean arrival, against
+which every data port is then timed.
+
+Every port that the logic reads or drives meets a buffer of its own
+(``sg13g2_buf_2``) at its pin. hclk, link_clk and scan_clk enter through a
+``sg13g2_buf_8`` ahead of their root multiplexer, and core_clk through the
+first ``sg13g2_buf_8`` of its trunk. The unread inputs ``htrans[0]`` and
+``hwdata[31:16]`` meet only an antenna diode.
 
 2. Partition ports
 ==================
 
-Every partition port is registered on both sides of the boundary. The
-partition's ports are listed in the following table.
+Every event, sequencer, configuration, result and status port is registered
+on both sides of the boundary, and every output leaves the partition through
+a buffer of its own. The partition's ports are listed in the following
+table.
 
 ==================  ===  =====  =================================================
 Port                Dir  Width  Function

@@ -168,7 +168,7 @@ SRAMs, laid out as follows.
 ======  ===========================================  ===========
 Bits    Field                                        SRAM
 ======  ===========================================  ===========
-47:0    bins 0 to 5, bin i in bits 8i+7:8i            low (31:0),
+47:0    bins 0 to 5, bin i in bits 8i+7:8i           low (31:0),
                                                      high (47:32)
 59:48   gate, the start of the bin window (TDC       high
         counts)
@@ -246,9 +246,9 @@ and the miss count m of the word read:
 
 BINS/2 is an integer division. With a hit the pixel tracks:
 
-- S = E + L. When S > 0, Q = floor(|L - E| * GAIN * 16 / S), which lies in
-  0 to 240, and the step is d = floor(Q * 2^BIN_SHIFT / 16). The new gate is
-  g + d when L >= E, else g - d, modulo 4096. When S = 0 the gate stays.
+- S = E + L. When S > 0, Q = floor(abs(L - E) * GAIN * 16 / S), which lies
+  in 0 to 240, and the step is d = floor(Q * 2^BIN_SHIFT / 16). The new gate
+  is g + d when L >= E, else g - d, modulo 4096. When S = 0 the gate stays.
 - The new mode is track and the new miss count is 0.
 
 Without a hit:
@@ -346,13 +346,13 @@ the start of every stream sub-frame.
 ------------------------
 
 The configuration is written over AHB-Lite into the register file in the
-hclk domain (doc/interface.rst lists it). It takes effect only through a
-commit. A write to ``COMMIT`` copies the configuration registers into the
-committed copy, which is also held in the hclk domain, and offers the
-committed copy to the core. The core loads it into its pending copy, and the
-pending copy becomes active at the next window start, never during a sweep.
-``STATUS`` records the number of the sub-frame whose window start took the
-last commit.
+hclk domain (Carmel-DTP depth tracker interface, section 3). It takes effect
+only through a commit. A write to ``COMMIT`` copies the configuration
+registers into the committed copy, which is also held in the hclk domain,
+and offers the committed copy to the core. The core loads it into its
+pending copy, and the pending copy becomes active at the next window start,
+never during a sweep. ``STATUS`` records the number of the sub-frame whose
+window start took the last commit.
 
 While an offer is outstanding, a write to a configuration register or to
 ``COMMIT`` waits (``hreadyout`` low) until the core has acknowledged the
@@ -443,9 +443,9 @@ core    top core logic and all four quadrants.      register file and committed 
         the committed configuration is reloaded     pads the rest of that sub-frame     core, end with ERROR.
         before the first window. The depth FIFO     with null words (PAD_WORDS) from
         is emptied on both sides.                   its own word count.
-hclk    register file and committed copy to         the core keeps its active and valid  AHB transfers are not taken.
-        their reset values.                         pending copies, and the counters
-                                                    keep counting.
+hclk    register file and committed copy to         the core keeps its active and       AHB transfers are not taken.
+        their reset values.                         valid pending copies, and the
+                                                    counters keep counting.
 link    FIFO read side and stream output. The       sweeps, counting, registers.        depth_valid is low. The stream resumes
         write side empties the FIFO and discards                                        with word 0 of a sub-frame.
         results up to the next sweep start
@@ -534,7 +534,7 @@ the bin index needs only the gate, so the stage holds a 4:1 word select, a
 9.2 SRAM read path
 ------------------
 
-The SRAM's access time at the slow corner is 6.56 ns. Of the 8.695 ns
+The SRAM's access time in its slow Liberty view is 6.56 ns. Of the 8.695 ns
 period, 0.26 ns of setup uncertainty, about 0.33 ns of late derate on the
 access and the read-data register's setup leave about 1.2 ns for the wire
 from the data pins. The read-data register therefore takes ``A_DOUT``
@@ -573,8 +573,15 @@ the quadrant clock gate and 2.4 ns inside the partition, 4.7 ns in all. The
 skew budget is 0.3 ns inside the partition, 0.3 ns among the top's own
 registers and 0.2 ns for the match between the top's leaves and the
 partition's timing view. The SRAM clock pins arrive within 0.1 ns of their
-registers, and the SRAM inputs' hold times (1.03 ns for data at the slow
-corner) are met by delay cells.
+registers, and the SRAM inputs' hold times (1.03 ns for data in the SRAM's
+slow Liberty view) are met by delay cells.
+
+In shift mode scan_clk drives all three domains, and paths from hclk and
+link_clk registers into core-domain synchronizers and to the ports are
+timed. The hclk and link_clk trees must then reach their registers at the
+core registers' mean arrival, within 0.05 ns at the clock tree estimate.
+Func mode needs no such match, because there the three clocks are
+asynchronous.
 
 9.6 Static IR drop
 ------------------
@@ -582,37 +589,103 @@ corner) are met by delay cells.
 The drops of the two levels add, so the 3% limit is shared as 2.0% inside
 the partition and 1.0% at the top.
 
+9.7 Repair margins
+------------------
+
+Each repair works to a margin above the sign-off limit, to cover what later
+stages take away. The margins are given in the following table.
+
+=====================  ============  =========  ================================
+Stage                  Setup (ns)    Hold (ns)  Electrical
+=====================  ============  =========  ================================
+Clock tree, partition  0.1           0.15       slew 20%
+Clock tree, top        0.3           0.15       slew 20%
+Global route           none          0.03       slew 20%, capacitance 45%
+ECO                    0.05 (func)   0.05       none, met before the stage
+=====================  ============  =========  ================================
+
+The clock tree's hold margin covers the routed wires, which slow the tree
+more than the short paths into the SRAM inputs (-0.129 ns at global route
+with 0.05 ns, run Q4). The top's setup margin is wider, because the FIFO's
+stream controls fan out along both SRAMs on weak cells and their routed
+wires took 0.25 ns more than the estimate (run T7). The capacitance margin
+covers the long read-data nets, which extraction read at 1.6 times the
+estimate (run Q6), and sign-off's 12% at the slow corner. Slew is repaired
+again behind the hold delay cells, whose edges are slow, so that none drives
+an SRAM pin. Global route stops the flow below -0.1 ns of setup or -0.05 ns
+of hold.
+
+Both levels end with an ECO stage on the routed database. Extraction runs in
+a session of its own, since it rewrites the wires that the router reads, and
+each corner reads a copy with sign-off's capacitance (1.12 times the kit's
+nominal rules at the slow corner, 0.88 times at the fast). Shift-mode hold
+is repaired first, and func-mode setup and hold then on a new extraction, in
+a session each, because a port delay counted from a reference pin cannot be
+replaced by a second mode's constraints. Hold takes buffers only, since a
+delay cell's slow edge could break an SRAM pin's slew limit. Only new and
+resized cells move, and the changed nets are routed again.
+
+The worst slack of the sign-off runs Q10 and T9, on extracted parasitics,
+is given in the following table. Hold is the worst over the corners timed.
+The top is timed through the partition's timing views of Q10, and the flat
+rows come from the project's own check (``make flat-timing``) on the
+netlists of both levels.
+
+=================================  ==============  ==============
+Slack (ns)                         Q10             T9
+=================================  ==============  ==============
+Setup, func, slow corner           Q10-FIGURE      T9-FIGURE
+Hold, func                         Q10-FIGURE      T9-FIGURE
+Hold, shift                        Q10-FIGURE      T9-FIGURE
+Setup, func, slow, flat            -               T9-FIGURE
+Hold, func, flat                   -               T9-FIGURE
+=================================  ==============  ==============
+
 10. Floorplan
 =============
 
 10.1 Partition
 --------------
 
-Each partition is drawn as the north-west copy. Its four SRAMs stand in one
-column along the west edge. From the north they are bank 0's high SRAM (R0,
-pins facing down), bank 0's channel, bank 0's low SRAM (MX, pins facing up),
-a 10 um gap between the backs, and bank 1 in the same order. Each bank
-channel is about 80 um tall and holds that bank's read-data and write
-registers at the SRAM pins. It opens east into the logic region, which holds
-the tracker lane and the quadrant control. The ports sit on the east edge at
-the south end, the end nearest the die centre, grouped by interface.
+Each partition is drawn as the north-west copy. Its four SRAMs
+(685.49 x 219.77 um in their LEF) stand in one column along the west edge.
+From the north they are bank 0's high SRAM (R0, pins facing down), bank 0's
+channel, bank 0's low SRAM (MX, pins facing up), a 10 um gap between the
+backs, and bank 1 in the same order. Each bank channel is about 80 um tall
+and holds that bank's read-data and write registers at the SRAM pins. It
+opens east into the logic region, which holds the tracker lane and the
+quadrant control. The ports sit on the east edge at the south end, the end
+nearest the die centre, grouped by interface, and every output leaves
+through a buffer of its own.
 
 The core is sized from the synthesized netlist. Scan flops are counted at
 their own size, every constant load gets its own tie cell, and the clock
-tree and repairs add 20%. The core less the SRAMs and their halos is then
-sized for 52% utilization after routing, and the SRAM column fixes the core
-height. The outline of run Q3 is given in the following table.
+tree, the SRAM hold cells, the port buffers and the repairs add 15%, the
+share that they took in run Q7. The core less the SRAMs and their halos
+(4 um at the pin edges, 10 um to the east) is then sized for 52%
+utilization after routing. The SRAM column fixes the core height, with each
+80 um channel snapped up to whole 3.78 um rows, so the width follows from
+the cell area. The floorplan check of CI (``make quad-check``, with its bad
+case) holds the placed partition to this section.
 
-=================================  ========================
-Item                               Q3
-=================================  ========================
-Die                                913.92 x 1,081.08 um
-Core                               893.76 x 1,058.40 um
-SRAM column                        4 x 685.49 x 219.77 um
-Bank channels                      82.63 um
-Logic region east of the SRAMs     198 um wide
-Placed utilization of free core    46.4%
-=================================  ========================
+The outline and size of run Q10 are given in the following table, beside
+what the floorplan derives.
+
+=================================  ==========================  ==============
+Item                               Derived                     Q10
+=================================  ==========================  ==============
+Die                                (cell area) x 1,081.08 um   Q10-FIGURE
+Core                               (cell area) x 1,058.40 um   Q10-FIGURE
+Bank channels                      82.63 um                    Q10-FIGURE
+Logic region east of the SRAMs     core less 695.49 um         Q10-FIGURE
+Synthesized cells                  -                           Q10-FIGURE
+Cells after routing, without fill  -                           Q10-FIGURE
+Utilization after routing          52%                         Q10-FIGURE
+=================================  ==========================  ==============
+
+Utilization is the cell area without fill over the core less the SRAMs and
+their halos, and the project's check (``make quad-utilization``) holds it at
+52 +- 2%.
 
 10.2 Top
 --------
@@ -623,24 +696,41 @@ fix the height with a 40 um channel between them, which carries the AHB
 wires from the west edge to the spine. The die is 1.2 times as wide as it is
 tall, and that sets the width of the spine. The spine holds the TDC input at
 the north end, the distributor, sequencer, clock control, registers and
-collector in the middle, and the depth FIFO at the south end. The FIFO's two
-SRAMs stand upright (R90 and R270) with their pins facing a 90 um channel that
-holds the FIFO's pointers, synchronizers, read-data and stream registers, so
-it is not a plain channel. TDC events and core_clk enter at the north edge,
-the depth stream and link_clk leave at the south edge, and AHB-Lite, hclk and
-the test controls enter at the west edge.
+collector in the middle, and the depth FIFO at the south end. TDC events and
+core_clk enter at the north edge, the depth stream and link_clk leave at the
+south edge, and AHB-Lite, hclk and the test controls enter at the west edge.
 
-The outline of run T1 is given in the following table.
+The FIFO's two SRAMs stand upright (R90 and R270) with their pins facing a
+90 um channel, which holds the FIFO's pointers and synchronizers, so it is
+not a plain channel. The read-data logic and the stream and spare registers
+of each ``A_DOUT`` bit stand next to that pin, so that no SRAM output drives
+a long wire. They are spread 3 um per logic level into the channel and 1 um
+per cell along it, because the tree builder drops clock sinks that share one
+spot.
 
-=================================  ========================
-Item                               T1
-=================================  ========================
-Die                                2,699.04 x 2,249.10 um
-Gap between partition rows         41.58 um
-Spine                              830.88 um wide
-FIFO SRAM channel                  89.83 um
-Placed utilization of free core    37.1%
-=================================  ========================
+Every port that the logic reads or drives has a buffer of its own
+(``sg13g2_buf_2``) at its pin. hclk, link_clk and scan_clk enter through a
+``sg13g2_buf_8`` ahead of their root mux, and core_clk through the first
+buffer of its trunk. The partition's abstract carries no antenna figures, so
+an antenna diode stands beside each partition input, beside each top gate
+that a partition drives, and beside each input port.
+
+The floorplan check of CI (``make top-check``, with its bad case) holds the
+outline, the partitions, the FIFO SRAMs with their channel, and the pins to
+this section. The outline and size of run T9 are given in the following
+table, beside what the floorplan derives.
+
+=================================  ==========================  ==============
+Item                               Derived                     T9
+=================================  ==========================  ==============
+Die                                2,699.04 x 2,249.10 um      T9-FIGURE
+Gap between partition rows         41.58 um                    T9-FIGURE
+Spine                              core less two partitions    T9-FIGURE
+FIFO SRAM channel                  89.83 um                    T9-FIGURE
+Synthesized cells                  -                           T9-FIGURE
+Cells after routing, without fill  -                           T9-FIGURE
+Utilization of the free core       -                           T9-FIGURE
+=================================  ==========================  ==============
 
 11. Clock and power
 ===================
@@ -648,13 +738,53 @@ Placed utilization of free core    37.1%
 11.1 Clock tree
 ---------------
 
-core_clk enters at the centre of the north edge. A balanced trunk runs down
-the spine to the die centre, where an H branches to the four partition clock
-entries, each through its quadrant clock gate placed beside the partition
-pin, and to the top's own leaf trees. The top's leaves are delayed to match
-the partitions' insertion, which is read from the partition's timing view.
-hclk and link_clk have small trees of their own at the register block and
-at the FIFO channel. The budgets are those of section 9.5.
+core_clk enters on the north edge, about 100 um west of the die's centre
+line. Four ``sg13g2_buf_8`` about 280 um apart, the first 20 um from the
+pin, carry it down the spine to the core clock mux beside the die centre.
+Behind the mux a centre buffer drives two arm buffers and the tap of the
+top's own tree. Each arm buffer stands between a pair of quadrant clock
+gates, and each gate is placed 12 um from its partition's ``core_clk`` pin.
+The tree builder is given only the tap, hclk and link_clk nets, so the trunk
+and the H stay as placed. Its leaf clusters stop at 7 sinks, one under
+Liberty's fanout limit of 8, so that an SRAM clock pin can join a leaf. The
+partition's tree has clusters of 8.
+
+The tree builder gives macros a tree of their own, balanced apart from the
+registers. At both levels the SRAM clock pins are therefore taken off before
+the tree is built, and each is then hung on the leaf net of its port's clock
+that has room under the fanout limit, lies within reach (300 um at the top,
+600 um in the partition) and arrives nearest the mean of the registers on
+that SRAM port.
+
+The top's registers are matched to the partitions' insertion, which is the
+arrival at the partition pin plus the ``max_clock_tree_path`` of the
+partition's slow timing view. Delay cells at the tap, or at both arms when
+the top is late, close the two to within 0.05 ns.
+
+hclk and link_clk have small trees of their own at the register block and at
+the FIFO channel, with link_clk's root mux at the south end of the channel.
+For shift mode, delay cells on the scan_clk input (``A1``) of the hclk and
+link_clk root muxes bring each tree's mean arrival under scan_clk to that of
+the core registers (section 9.5). The functional input of each mux is left
+as it is.
+
+The clock figures of run T9 are given in the following table. The first
+three rows are measured flat on the netlists and parasitics of T9 and Q10
+(``make clock-insertion``), each sink's arrival taken midway between early
+and late, so that the derates do not count as skew. The check reads the
+SPEF of each level apart, so a net that crosses a partition edge carries
+only its driver side's wire. The last two rows are the clock tree stage's
+estimates at the slow corner, on placement parasitics.
+
+=========================================  ==========  ==========  ========
+Figure                                     Slow        Fast        Limit
+=========================================  ==========  ==========  ========
+core_clk insertion, latest sink            T9-FIGURE   T9-FIGURE   5.1 ns
+core_clk skew, block-wide                  T9-FIGURE   T9-FIGURE   0.8 ns
+SRAM clock pins against their registers    T9-FIGURE   T9-FIGURE   0.1 ns
+hclk tree's lead under scan_clk            T9-FIGURE   not taken   0.05 ns
+link_clk tree's lead under scan_clk        T9-FIGURE   not taken   0.05 ns
+=========================================  ==========  ==========  ========
 
 11.2 Power grid
 ---------------
@@ -669,16 +799,48 @@ and horizontal TopMetal2 chip power, which joins each partition's TopMetal1
 pins. Over the upright FIFO SRAMs the supply pins run horizontally, so
 TopMetal1 stripes every 20 um cross both bands of each.
 
+The power and static IR drop of runs Q10 and T9 are given in the following
+table. Power is taken at the typical corner on the activity of the workload
+run, with the SRAMs' power from their typical Liberty view, and the top's
+figure counts each partition at the power of its own run. Each level's drop
+is computed at that power with the supplies ideal at that level's pins. All
+four figures are estimates.
+
+=================================  ==============  ==============
+Figure                             Partition, Q10  Top, T9
+=================================  ==============  ==============
+Power on the workload              Q10-FIGURE      T9-FIGURE
+Static IR drop                     Q10-FIGURE      T9-FIGURE
+Limit on the drop                  2.0%            1.0%
+=================================  ==============  ==============
+
 12. Scan
 ========
 
 Scan flops replace every flop before the power grid is built, and the chains
-are stitched after placement in placement order. Chains stay inside one
-clock domain, so no chain needs a lockup latch, and no chain ends on a
-synchronizer's first stage. Each partition has two chains (712 and 713 flops
-in run Q3), brought to top-level ports directly. The top has six core_clk
-chains, one hclk chain and one link_clk chain (run T1), all under 1,200
-flops.
+are stitched after placement in placement order, row by row from the south,
+with each domain's flops split evenly among its chains. Chains stay inside
+one clock domain, so no chain needs a lockup latch, and no chain ends on a
+synchronizer's first stage. Each partition has two chains, brought to
+top-level ports directly. The top has six core_clk chains, one hclk chain
+and one link_clk chain. The partition's floorplan check holds each of its
+chains to 1,200 flops.
+
+In shift mode every domain runs on scan_clk through its root mux, with the
+trees balanced as in section 11.1, and every quadrant clock gate is open.
+``make scan-shift`` shifts 256 bits through each of the 16 chains of the
+final netlists of both levels.
+
+The chain lengths of runs Q10 and T9 are given in the following table.
+
+====================  ================  ==============================
+Chains                Domain            Flops
+====================  ================  ==============================
+2q and 2q+1           partition q       Q10-FIGURE and Q10-FIGURE
+8 to 13               top core_clk      T9-FIGURE to T9-FIGURE
+14                    top hclk          T9-FIGURE
+15                    top link_clk      T9-FIGURE
+====================  ================  ==============================
 
 13. Verification
 ================
@@ -711,3 +873,12 @@ link_stop        link_clk stopped for several sub-frames, stream alignment
 
 A build with ``DTP_BINS`` set to 5 runs the workload against the model
 outside sign-off (``make bench-bins5``).
+
+Both levels are signed off by ``make signoff`` on a clean checkout. It builds
+both levels to GDS, runs the sign-off command on each, and then runs the
+project's own checks on the final netlists and parasitics: flat timing, flat
+clock insertion, partition utilization, four-state simulation of the RTL,
+scan shift and the stops run, each with the bad case that it must reject.
+The floorplan checks of both levels run in CI. ``make handoff`` brings both
+levels up to date and packs the views for the chip (Carmel-DTP depth tracker
+integration notes, section 1).
