@@ -69,14 +69,19 @@ def read_report(path):
                 fail("report %s: marker of %s has an unknown value '%s'" % (path, rule, text[:60]))
         if polygon is None:
             fail("report %s: marker of %s has no shape" % (path, rule))
+        cell = item.findtext("cell", "").strip()
+        if cell != root.findtext("top-cell", "").strip():
+            polygon = "%s in %s" % (polygon, cell)
         items[rule].append((polygon, tags, texts))
     return descriptions, items
 
 
+# Markers inside a subcell come in its own coordinates, once for all its copies
 def centre(polygon):
-    points = [[float(number) for number in point.split(",")] for point in polygon.strip("()").split(";")]
+    shape, _, cell = polygon.partition(" in ")
+    points = [[float(number) for number in point.split(",")] for point in shape.strip("()").split(";")]
     xs, ys = zip(*points)
-    return "(%.3f, %.3f)" % ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+    return "(%.3f, %.3f)%s" % ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2, " in " + cell if cell else "")
 
 
 def description_limit(description):
@@ -132,7 +137,7 @@ def antenna(level, path):
     over = sorted(gates.items(), key=lambda gate: -gate[1][2])
     misses = [gate for gate in over if gate[1][2] > ANT_B_STANDING]
     for polygon, (layer, first, worst) in over[:10]:
-        print("  gate at %-20s over from %-9s at %7.1f, worst %7.1f" % (centre(polygon), layer, first, worst))
+        print("  gate at %-32s over from %-9s at %7.1f, worst %7.1f" % (centre(polygon), layer, first, worst))
     if len(over) > 10:
         print("  ... %d gates more" % (len(over) - 10))
 

@@ -8,6 +8,9 @@ DECK_THREADS := 4
 DECK_TIMEOUT := 7200
 KIT_DRC      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 
+# The decks read drawing shapes only (datatype 0, and 22 and 24 for
+# density). Pins need no copy, since the stream map writes every pin shape
+# on datatype 0 as well as on its pin datatype 2.
 DECK_LEVELS      ?= dtp_quad dtp_top
 DECK_GDS_dtp_quad = $(QUAD)/dtp_quad.gds
 DECK_GDS_dtp_top  = $(TOP)/dtp_top.gds
