@@ -221,8 +221,11 @@ scan-shift-bad:
 STOPS_OUT     ?= $(CHECKS)/stops
 STOPS_TOP     ?= $(TOP_NETLIST)
 STOPS_RUN     := +test=stops +seed=2 +period_ns=8.695
+STOPS_RESETS  := core_reset hclk_reset link_reset
 TYPICAL_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
+# The stop run, under 50,000 core cycles, and then each domain reset alone
+# while the others run, on the same netlists.
 # Verilator does not run the kit's sequential primitives, so the cells come
 # from Liberty, and the clock gate, which Liberty leaves without a
 # function, from its own model.
@@ -236,14 +239,27 @@ stops-netlist:
 	    model/dtp_model.sv tb/dtp_scoreboard.sv tb/dtp_top_tb.sv > $(STOPS_OUT)/build.log 2>&1
 	timeout 3600 $(STOPS_OUT)/obj/bench $(STOPS_RUN) > $(STOPS_OUT)/run.log 2>&1 || true
 	tail -3 $(STOPS_OUT)/run.log
+	for test in $(STOPS_RESETS); do \
+	    timeout 3600 $(STOPS_OUT)/obj/bench +test=$$test +seed=2 +period_ns=8.695 > $(STOPS_OUT)/$$test.log 2>&1 || true; \
+	    tail -2 $(STOPS_OUT)/$$test.log; \
+	done
 	cycles=$$(sed -n 's/^run stops: .*, \([0-9]*\) cycles$$/\1/p' $(STOPS_OUT)/run.log); \
 	verdict=$$(grep -m1 "^BENCH " $(STOPS_OUT)/run.log || echo "no verdict"); \
-	if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(STOPS_OUT)/run.log && [ -n "$$cycles" ] && [ $$cycles -lt 50000 ]; then \
-	    echo "PASS stops on netlists: $$cycles core cycles, every stream word as the model gives it"; \
-	else \
+	if [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(STOPS_OUT)/run.log || [ -z "$$cycles" ] || [ $$cycles -ge 50000 ]; then \
 	    echo "FAIL stops on netlists: $$verdict in $${cycles:-unknown} core cycles, under 50000 wanted"; \
 	    exit 1; \
-	fi
+	fi; \
+	resets=""; \
+	for test in $(STOPS_RESETS); do \
+	    log=$(STOPS_OUT)/$$test.log; \
+	    count=$$(sed -n "s/^run $$test: .*, \([0-9]*\) cycles$$/\1/p" $$log); \
+	    if [ "$$(grep -m1 '^BENCH ' $$log)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log || [ -z "$$count" ]; then \
+	        echo "FAIL stops on netlists: $$test without a pass in $$log"; \
+	        exit 1; \
+	    fi; \
+	    resets="$$resets, $$test $$count"; \
+	done; \
+	echo "PASS stops on netlists: $$cycles core cycles$$resets, every stream word as the model gives it"
 
 # Partition 2 never told to sweep
 stops-netlist-bad:
@@ -259,8 +275,9 @@ stops-netlist-bad:
 # ------------------------------------------------------------------
 
 # Each check, then the bad case that it must fail on
-SIGNOFF_CHECKS := flat-timing flat-timing-bad clock-insertion clock-insertion-bad quad-utilization quad-utilization-bad \
-                  four-state four-state-bad scan-shift scan-shift-bad stops-netlist stops-netlist-bad
+SIGNOFF_CHECKS := flat-parasitics flat-parasitics-bad flat-timing flat-timing-bad clock-insertion clock-insertion-bad \
+                  quad-utilization quad-utilization-bad four-state four-state-bad scan-shift scan-shift-bad \
+                  stops-netlist stops-netlist-bad
 
 .PHONY: signoff
 
