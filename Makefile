@@ -247,7 +247,7 @@ $(TOP)/routed.odb: $(TOP)/route.stamp
 	$(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/groute.odb \
 	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
-# Hold repair on extracted parasitics
+# Timing repair on extracted parasitics, as for the partition
 $(TOP)/eco.stamp: $(TOP)/routed.odb flow/extract.tcl flow/eco.tcl flow/corner_spef.py flow/route_steps.tcl $(TOP_FLOW)
 $(TOP)/eco.stamp: SETTINGS = $(call level_env,dtp_top) $(ECO_SETTINGS)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
@@ -356,3 +356,4 @@ ci:
 include scripts/checks.mk
 include scripts/floorplan.mk
 include scripts/handoff.mk
+include scripts/decks.mk
