@@ -173,9 +173,11 @@ Setup uncertainty                   0.261 ns core_clk, 0.600 ns hclk, 0.300 ns
 Hold uncertainty                    0.050 ns on each clock
 ==================================  ==================================================
 
-The block has no buffers at its ports, so the chip must drive each input at
-least as strongly as this driver placed at the pin. Each output must see no
-more than 10 fF, and a longer wire needs a chip buffer at the pin.
+Every functional port has a ``sg13g2_buf_2`` of its own at its pin, and
+hclk, link_clk and scan_clk have a ``sg13g2_buf_8`` ahead of their root mux.
+The chip must still drive each input at least as strongly as this driver
+placed at the pin. Each output must see no more than 10 fF, and a longer
+wire needs a chip buffer at the pin.
 
 4. Resets
 =========

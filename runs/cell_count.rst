@@ -36,8 +36,8 @@ Every setting is far below the estimate of 13,000 cells, so BINS is 6, the
 count nearest to it and the planned value. The function needs no more logic:
 the two banks, the tracker lane with its eight-stage divider and the
 quadrant control are all there is, and no logic is added to reach a size.
-The locked size limit of the partition (26,000 cells, with 1.5 times that
-allowed) is met with a wide margin.
+The locked planned size of the partition, 9,000 cells since RTL freeze
+(twice its synthesized size), is met.
 
 3. Top
 ======
