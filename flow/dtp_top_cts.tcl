@@ -188,13 +188,21 @@ foreach side {west east} pair {{0 2} {1 3}} {
     foreach q $pair {
         set gate [$block findInst "u_clock_ctrl.g_gate\\\[$q\\\].u_gate.u_cell"]
         lappend gates [$gate findITerm CLK]
-        lassign [[[$block findInst u_quad$q] findITerm core_clk] getAvgXY] found pin_x pin_y
-        set gap [expr {12 * $micron}]
+        set pin [[$block findInst u_quad$q] findITerm core_clk]
+        lassign [$pin getAvgXY] found pin_x pin_y
         if {$side eq "west"} {
-            place_at $gate [expr {$pin_x + $gap}] $pin_y
+            place_at $gate [expr {$pin_x + 24 * $micron}] $pin_y
+            set buffer_x [expr {$pin_x + 12 * $micron}]
         } else {
-            place_at $gate [expr {$pin_x - $gap - [[$gate getMaster] getWidth]}] $pin_y
+            place_at $gate [expr {$pin_x - 24 * $micron - [[$gate getMaster] getWidth]}] $pin_y
+            set buffer_x [expr {$pin_x - 12 * $micron - [[$db findMaster sg13g2_buf_16] getWidth]}]
         }
+
+        # The gate alone gave the partition's clock root a 0.6 ns edge, which
+        # the partition's views, written with an ideal edge, leave out. The
+        # partition's registers then ran about 0.2 ns later than the views
+        # said, so a buffer drives the pin.
+        insert_cell [list $pin] sg13g2_buf_16 clock_quad_$q $buffer_x $pin_y
     }
     set arm_x [expr {$side eq "west" ? $pin_x + 30 * $micron : $pin_x - 30 * $micron}]
     lappend arms [insert_cell $gates sg13g2_buf_16 clock_arm_$side $arm_x $centre_y]

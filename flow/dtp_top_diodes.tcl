@@ -43,6 +43,28 @@ foreach quad [$block getInsts] {
 }
 puts "diodes: $count at the partition pins"
 
+# FIFO SRAM inputs
+# The kit's stricter antenna deck found a Metal5 wire to a FIFO SRAM input at
+# a ratio of 235 against 200, which check_antennas passes because a higher
+# metal joins the driver. A diode goes beside each input pin that a wire
+# reaches, ties and clocks aside.
+set before $count
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match *_CLK [[$iterm getMTerm] getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {$x > $middle ? $x + 12 * $micron : $x - 12 * $micron - $width}]
+        add_diode $net diode_[incr count] $x $y
+    }
+}
+puts "diodes: [expr {$count - $before}] at the FIFO SRAM inputs"
+
 detailed_placement
 check_placement -verbose
 global_connect
