@@ -70,6 +70,24 @@ if {$mode eq "func"} {
 set_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
+# SRAM input slew
+# With repair_design left out, a weak buffer that gives an SRAM input an
+# edge over 0.45 ns at the slow corner, three quarters of the pin's limit,
+# is sized up. Run T10 signed off with one such pin at 0.745 ns.
+if {$mode eq "func"} {
+    set strong [[ord::get_db] findMaster sg13g2_buf_4]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst findITerm A_CLK] eq "NULL"} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < 0.45} continue
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match {sg13g2_buf_[12]} [[[$driver getInst] getMaster] getName]]} continue
+            puts [format "eco: %s sized up for %s at %.3f ns" [[$driver getInst] getName] [get_full_name $pin] [get_property $pin slew_max]]
+            [$driver getInst] swapMaster $strong
+        }
+    }
+}
+
 # Only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
