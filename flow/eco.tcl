@@ -67,13 +67,13 @@ global_route -start_incremental
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin 0.05
 }
-set_dont_use {sg13g2_dlygate*}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # SRAM input slew
 # With repair_design left out, a weak buffer that gives an SRAM input an
 # edge over 0.45 ns at the slow corner, three quarters of the pin's limit,
-# is sized up. Run T10 signed off with one such pin at 0.745 ns.
+# is sized up. Run T10 signed off with one such pin at 0.745 ns. Hold is
+# repaired after it, since the stronger drivers shorten the SRAM data paths,
+# which are hold-critical.
 if {$mode eq "func"} {
     set strong [[ord::get_db] findMaster sg13g2_buf_4]
     foreach inst [$block getInsts] {
@@ -87,6 +87,9 @@ if {$mode eq "func"} {
         }
     }
 }
+
+set_dont_use {sg13g2_dlygate*}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Only new and resized cells move
 set locked {}
