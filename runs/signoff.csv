@@ -20,11 +20,11 @@ dtp_top,core_area_um2,5.85913e+06
 dtp_top,die_area_um2,6.07041e+06
 dtp_top,excepted_endpoints,414
 dtp_top,exceptions,6
-dtp_top,hold_slack_ns,-1.34217
+dtp_top,hold_slack_ns,0.070487
 dtp_top,max_delays_ns,8
 dtp_top,period_ns,8.695
 dtp_top,power_mw,127.026
-dtp_top,setup_slack_ns,0.266832
+dtp_top,setup_slack_ns,0.243175
 dtp_top,synth_cells,17364
 dtp_top,timed_endpoints,24493
-dtp_top,wire_length_um,1.90553e+06
+dtp_top,wire_length_um,2.00048e+06
