@@ -17,15 +17,14 @@ that the specification now carries and the test or run that covers it. A run
 named here is a run of the top-level testbench (tb/) unless another check is
 named.
 
-The result column is that of the release run: the sign-off runs Q10
-(partition) and T9 (top), made by ``make signoff`` on a clean checkout of
-commit 13ec8eb, with the bench runs and floorplan checks of CI and the
+The result column is that of the sign-off runs Q10 (partition) and T10
+(top), made by ``make signoff`` on a clean checkout of commit 53efcd6, with the bench runs and floorplan checks of CI and the
 project's own checks on them. R11 rests on the grid, LVS and IR checks of
 both levels, R12 on the flat clock insertion check (SRAM clock pins within
-T9-FIGURE ns of their registers), R13 on the top's hold at both corners on
+0.068 ns of their registers), R13 on the top's hold at both corners on
 the tdc_* inputs, and S1 on the crossing check of both levels. R14 is
 missed: the top synthesizes to 17,364 cells in run T6 against 12,000, and to
-T9-FIGURE in run T9 on the same RTL, mostly for the queue storage and the
+17,364 in run T10 on the same RTL, mostly for the queue storage and the
 event counters (Cell counts at the first synthesis, section 3). R15 rests on
 the top floorplan check of CI (``make top-check`` with
 ``scripts/check_top_floorplan.tcl``, and its bad case

@@ -80,19 +80,18 @@ arrival is taken midway between early and late, so that the derates cancel.
 The figures come from ``make clock-summary``, which times the netlists of
 both levels flat with the joined parasitics.
 
-.. RELEASE-FIGURE: insertion delay, earliest and latest sink, per clock and corner (make clock-summary
-   times slow and fast only, so the typical column needs another source)
+==========  ======  =====================  =====================
+Clock       Mode    Slow, min to max (ns)  Fast, min to max (ns)
+==========  ======  =====================  =====================
+core_clk    func    2.667 to 2.919         1.186 to 1.292
+hclk        func    1.130 to 1.190         0.504 to 0.546
+link_clk    func    1.033 to 1.216         0.450 to 0.558
+scan_clk    shift   2.615 to 3.124         1.220 to 1.398
+==========  ======  =====================  =====================
 
-==========  ======  =====================  =====================  =====================
-Clock       Mode    Slow, min to max (ns)  Typical (ns)           Fast (ns)
-==========  ======  =====================  =====================  =====================
-core_clk    func    release run            release run            release run
-hclk        func    release run            release run            release run
-link_clk    func    release run            release run            release run
-scan_clk    shift   release run            release run            release run
-==========  ======  =====================  =====================  =====================
-
-Figures follow from the release run.
+The figures are those of run T10 on partition run Q10. The typical corner
+was not timed flat. The core_clk figures count 10,344 register and SRAM
+clock pins, 34 of them SRAM pins.
 
 The TDC array and the output serializer are balanced to the block's core_clk
 insertion. Each must see its clock edge at the core_clk mean insertion of the
@@ -102,16 +101,15 @@ section 9.5. The depth stream is timed against link_clk's mean arrival
 (section 3.1), so the serializer's registers must also see link_clk at the
 link_clk insertion of the table above.
 
-.. RELEASE-FIGURE: core_clk mean insertion and spread per corner (make clock-summary)
+=====================================  ============  ============
+Figure                                 Slow (ns)     Fast (ns)
+=====================================  ============  ============
+core_clk mean insertion                2.806         1.232
+core_clk spread, latest less earliest  0.252         0.106
+link_clk mean insertion                1.176         0.520
+=====================================  ============  ============
 
-=====================================  ============  ============  ============
-Figure                                 Slow (ns)     Typical (ns)  Fast (ns)
-=====================================  ============  ============  ============
-core_clk mean insertion                release run   release run   release run
-core_clk spread, latest less earliest  release run   release run   release run
-=====================================  ============  ============  ============
-
-Figures follow from the release run.
+The figures are those of run T10.
 
 3. Ports and timing
 ===================
@@ -305,18 +303,20 @@ level are given in the following table. Each level's drop is computed with its
 supplies ideal at that level's pins, the partition's TopMetal1 pins and the
 top's TopMetal2 pins.
 
-.. RELEASE-FIGURE: average rail currents on the workload, static IR drop of each level
-
 =========================================  ============  ======
 Figure                                     Value         Limit
 =========================================  ============  ======
-VDD current, average on the workload       release run   none
-VSS current, average on the workload       release run   none
-Static IR drop in the partition            release run   2.0%
-Static IR drop in the top                  release run   1.0%
+VDD current, average on the workload       106 mA        none
+VSS current, average on the workload       106 mA        none
+Static IR drop in the partition            0.08%         2.0%
+Static IR drop in the top                  0.07%         1.0%
 =========================================  ============  ======
 
-Figures follow from the release run.
+The currents are estimates: sign-off's power check gave 127.4 mW for the
+whole block on the workload activity (run T10, with each partition counted
+at the 20.0 mW of its own run Q10), taken here at the nominal 1.2 V. The
+activity comes from a run without cell delays, so glitch power is left out.
+The drops are those of runs Q10 and T10.
 
 The 3% limit of the specification is shared as 2.0% in the partition and
 1.0% in the top (Carmel-DTP depth tracker specification, section 9.6),
@@ -358,21 +358,20 @@ domain, so none needs a lockup latch, and none ends on a synchronizer's first
 stage. scan_in enters at the north edge, scan_out leaves at the south edge,
 and scan_clk, test_mode and scan_en enter at the west edge.
 
-.. RELEASE-FIGURE: flops per chain, from the stitch lines of the release placement
 
 ========  ===========================================  ====================  ============
 Chains    Ports                                        Domain                Flops
 ========  ===========================================  ====================  ============
-0, 1      scan_in[1:0], scan_out[1:0]                  u_quad0, core_clk     release run
-2, 3      scan_in[3:2], scan_out[3:2]                  u_quad1, core_clk     release run
-4, 5      scan_in[5:4], scan_out[5:4]                  u_quad2, core_clk     release run
-6, 7      scan_in[7:6], scan_out[7:6]                  u_quad3, core_clk     release run
-8 to 13   scan_in[13:8], scan_out[13:8]                top, core_clk         release run
-14        scan_in[14], scan_out[14]                    top, hclk             release run
-15        scan_in[15], scan_out[15]                    top, link_clk         release run
+0, 1      scan_in[1:0], scan_out[1:0]                  u_quad0, core_clk     712 and 713
+2, 3      scan_in[3:2], scan_out[3:2]                  u_quad1, core_clk     712 and 713
+4, 5      scan_in[5:4], scan_out[5:4]                  u_quad2, core_clk     712 and 713
+6, 7      scan_in[7:6], scan_out[7:6]                  u_quad3, core_clk     712 and 713
+8 to 13   scan_in[13:8], scan_out[13:8]                top, core_clk         768 to 769
+14        scan_in[14], scan_out[14]                    top, hclk             182
+15        scan_in[15], scan_out[15]                    top, link_clk         273
 ========  ===========================================  ====================  ============
 
-Figures follow from the release run.
+The lengths are those of runs Q10 and T10 (10,765 flops in all).
 
 A shift of the longest chain takes its length in scan_clk cycles of 40 ns.
 ``make scan-shift`` shifts 256 bits through each chain of the netlists of
@@ -429,10 +428,11 @@ Reset            one core reset of 30 core cycles, with quadrant 1 stopped
 Clocks, seed     core_clk 8.695 ns, hclk 20 ns, link_clk 10 ns, seed 2
 ===============  ================================================================
 
-The run resets neither hclk nor link. Each domain's reset alone, in
-mid-traffic and with an access in the first cycle after it, is tested by the
-bench runs core_reset, hclk_reset and link_reset, which the sign-off command
-runs on RTL and on the netlists.
+After the stop run, the same build runs the testbench runs core_reset,
+hclk_reset and link_reset on the netlists. Each resets one domain alone in
+mid-traffic while the other two run, with an access in the first cycle after
+the reset ends. The verdict line gives the core cycles of each run, and only
+the stop run is held under 50,000 cycles.
 
 The testbench compares every stream word with the reference model bit for bit
 and in order, so a lost or repeated result fails the run. It also checks each
@@ -441,11 +441,9 @@ the model, the window and gap lengths, the first window after the core reset,
 SWEEP_LEN, and the DROPPED_WORDS, PAD_WORDS and DISCARD_WORDS that the stream
 implies. It fails when a quadrant clock, hclk or link_clk has fewer than 20
 stops, and when the run takes 50,000 core cycles or more. On the netlists of
-runs Q8 and T6 it passed in 41,174 core cycles, under that bound.
+runs Q10 and T10 it passed as follows::
 
-.. RELEASE-FIGURE: core cycles of the stops run on the release netlists
-
-The figure of the release netlists follows from the release run.
+    PASS stops on netlists: 41174 core cycles, core_reset 20125, hclk_reset 51743, link_reset 14533, every stream word as the model gives it
 
 Verilator cannot run the kit's cell models, so the cells are made from the
 typical Liberty by Yosys, which gives each cell its logic function. The clock
@@ -473,7 +471,7 @@ Power              the TopMetal2 grid on the block's supply pins, and the drop t
                    them (section 6)
 Decoupling         all of it, because the block has no decap cells (the kit's decap
                    cells break rule M1.b)
-Metal fill         decided by the density run (below)
+Metal fill         all of it (below)
 Clock alignment    TDC array and serializer at the insertion of section 2
 Port drive, load   as in section 3.3
 hresetn            released in step with hclk by the fabric
@@ -481,17 +479,29 @@ Memory test        all SRAM testing, since the BIST pins are tied inside
 Scan               capture timing and test patterns
 =================  ==================================================================
 
-The GDS holds standard-cell fill but no metal density fill. The kit's density
-deck (``make density``) has not been run on either level, so whether the block
-is filled before release or leaves metal fill to the chip is still open.
+The GDS holds standard-cell fill but no metal density fill.
 
-.. RELEASE-FIGURE: fill decision and density figures of both levels
-
-The decision and its figures follow from the release run.
+The kit's density rules (``make density``) were run once on the GDS of runs
+Q10 and T10, and the minimum metal densities are not met at either level,
+for example Metal5 at 13.80% in the partition against 35%. The block is
+handed off without metal fill, and metal fill, with its timing check, is
+left to the chip. The figures of each rule are in the run records
+(Kit's stricter antenna deck and density rules, section 2).
 
 Each item open at the release stands in the pending list of the sign-off
-configuration, with its figure and cause.
+configuration, with its figure and cause. The items open when these notes
+were written are the following.
 
-.. RELEASE-FIGURE: open items with their figures, from the pending list at the release commit
-
-Open items and their figures follow from the release run.
+- Sign-off run T10 missed one slew limit, 0.745 ns against 0.595 ns at
+  ``B_DIN[26]`` of the FIFO SRAM ``u_depth_fifo.g_sram[1]``. The ECO stage
+  now sizes up such drivers, and the run that shows it had not ended.
+- The partition's timing views are written with an ideal clock edge. On the
+  paths out of a partition they agree with flat timing within 0.03 ns
+  (setup) and 0.014 ns (hold). On the paths into it, flat timing reads up
+  to 0.22 ns less setup slack on ``scan_in`` and ``core_rst_n``, whose
+  wires the views do not see, and up to 0.09 ns less hold slack on the
+  event inputs. The chip should time the block flat, from the netlists and
+  SPEF of both levels, or keep that margin on the views.
+- The three SPEF files of each level carry the same nominal extraction.
+  Sign-off scales the capacitance by 1.12 and 0.88 at the slow and fast
+  corners, and so does the ECO stage.

@@ -625,20 +625,20 @@ replaced by a second mode's constraints. Hold takes buffers only, since a
 delay cell's slow edge could break an SRAM pin's slew limit. Only new and
 resized cells move, and the changed nets are routed again.
 
-The worst slack of the sign-off runs Q10 and T9, on extracted parasitics,
+The worst slack of the sign-off runs Q10 and T10, on extracted parasitics,
 is given in the following table. Hold is the worst over the corners timed.
 The top is timed through the partition's timing views of Q10, and the flat
 rows come from the project's own check (``make flat-timing``) on the
 netlists of both levels.
 
 =================================  ==============  ==============
-Slack (ns)                         Q10             T9
+Slack (ns)                         Q10             T10
 =================================  ==============  ==============
-Setup, func, slow corner           Q10-FIGURE      T9-FIGURE
-Hold, func                         Q10-FIGURE      T9-FIGURE
-Hold, shift                        Q10-FIGURE      T9-FIGURE
-Setup, func, slow, flat            -               T9-FIGURE
-Hold, func, flat                   -               T9-FIGURE
+Setup, func, slow corner           +0.700          +0.243
+Hold, func                         +0.086          +0.070
+Hold, shift                        +0.086          +0.071
+Setup, func, slow, flat            -               +0.508
+Hold, func, flat                   -               +0.078
 =================================  ==============  ==============
 
 10. Floorplan
@@ -674,13 +674,13 @@ what the floorplan derives.
 =================================  ==========================  ==============
 Item                               Derived                     Q10
 =================================  ==========================  ==============
-Die                                (cell area) x 1,081.08 um   Q10-FIGURE
-Core                               (cell area) x 1,058.40 um   Q10-FIGURE
-Bank channels                      82.63 um                    Q10-FIGURE
-Logic region east of the SRAMs     core less 695.49 um         Q10-FIGURE
-Synthesized cells                  -                           Q10-FIGURE
-Cells after routing, without fill  -                           Q10-FIGURE
-Utilization after routing          52%                         Q10-FIGURE
+Die                                (cell area) x 1,081.08 um   901.44 x 1,081.08 um
+Core                               (cell area) x 1,058.40 um   881.28 x 1,058.40 um
+Bank channels                      82.63 um                    82.63 um
+Logic region east of the SRAMs     core less 695.49 um         185.79 um
+Synthesized cells                  -                           4,461
+Cells after routing, without fill  -                           8,181
+Utilization after routing          52%                         52.2%
 =================================  ==========================  ==============
 
 Utilization is the cell area without fill over the core less the SRAMs and
@@ -717,19 +717,19 @@ that a partition drives, and beside each input port.
 
 The floorplan check of CI (``make top-check``, with its bad case) holds the
 outline, the partitions, the FIFO SRAMs with their channel, and the pins to
-this section. The outline and size of run T9 are given in the following
+this section. The outline and size of run T10 are given in the following
 table, beside what the floorplan derives.
 
 =================================  ==========================  ==============
-Item                               Derived                     T9
+Item                               Derived                     T10
 =================================  ==========================  ==============
-Die                                2,699.04 x 2,249.10 um      T9-FIGURE
-Gap between partition rows         41.58 um                    T9-FIGURE
-Spine                              core less two partitions    T9-FIGURE
-FIFO SRAM channel                  89.83 um                    T9-FIGURE
-Synthesized cells                  -                           T9-FIGURE
-Cells after routing, without fill  -                           T9-FIGURE
-Utilization of the free core       -                           T9-FIGURE
+Die                                2,699.04 x 2,249.10 um      2,699.04 x 2,249.10 um
+Gap between partition rows         41.58 um                    41.58 um
+Spine                              core less two partitions    855.84 um
+FIFO SRAM channel                  89.83 um                    89.83 um
+Synthesized cells                  -                           17,364
+Cells after routing, without fill  -                           26,209
+Utilization of the free core       -                           39.0%
 =================================  ==========================  ==============
 
 11. Clock and power
@@ -768,22 +768,22 @@ link_clk root muxes bring each tree's mean arrival under scan_clk to that of
 the core registers (section 9.5). The functional input of each mux is left
 as it is.
 
-The clock figures of run T9 are given in the following table. The first
-three rows are measured flat on the netlists and parasitics of T9 and Q10
+The clock figures of run T10 are given in the following table. The first
+three rows are measured flat on the netlists and parasitics of T10 and Q10
 (``make clock-insertion``), each sink's arrival taken midway between early
-and late, so that the derates do not count as skew. The check reads the
-SPEF of each level apart, so a net that crosses a partition edge carries
-only its driver side's wire. The last two rows are the clock tree stage's
+and late, so that the derates do not count as skew. The check reads one
+SPEF for each corner, with both levels joined at the partition pins. The
+last two rows are the clock tree stage's
 estimates at the slow corner, on placement parasitics.
 
 =========================================  ==========  ==========  ========
 Figure                                     Slow        Fast        Limit
 =========================================  ==========  ==========  ========
-core_clk insertion, latest sink            T9-FIGURE   T9-FIGURE   5.1 ns
-core_clk skew, block-wide                  T9-FIGURE   T9-FIGURE   0.8 ns
-SRAM clock pins against their registers    T9-FIGURE   T9-FIGURE   0.1 ns
-hclk tree's lead under scan_clk            T9-FIGURE   not taken   0.05 ns
-link_clk tree's lead under scan_clk        T9-FIGURE   not taken   0.05 ns
+core_clk insertion, latest sink            2.919 ns    1.292 ns    5.1 ns
+core_clk skew, block-wide                  0.252 ns    0.107 ns    0.8 ns
+SRAM clock pins against their registers    0.068 ns    0.032 ns    0.1 ns
+hclk tree's lead under scan_clk            -0.040 ns   not taken   0.05 ns
+link_clk tree's lead under scan_clk        -0.028 ns   not taken   0.05 ns
 =========================================  ==========  ==========  ========
 
 11.2 Power grid
@@ -799,7 +799,7 @@ and horizontal TopMetal2 chip power, which joins each partition's TopMetal1
 pins. Over the upright FIFO SRAMs the supply pins run horizontally, so
 TopMetal1 stripes every 20 um cross both bands of each.
 
-The power and static IR drop of runs Q10 and T9 are given in the following
+The power and static IR drop of runs Q10 and T10 are given in the following
 table. Power is taken at the typical corner on the activity of the workload
 run, with the SRAMs' power from their typical Liberty view, and the top's
 figure counts each partition at the power of its own run. Each level's drop
@@ -807,10 +807,10 @@ is computed at that power with the supplies ideal at that level's pins. All
 four figures are estimates.
 
 =================================  ==============  ==============
-Figure                             Partition, Q10  Top, T9
+Figure                             Partition, Q10  Top, T10
 =================================  ==============  ==============
-Power on the workload              Q10-FIGURE      T9-FIGURE
-Static IR drop                     Q10-FIGURE      T9-FIGURE
+Power on the workload              20.0 mW         127.4 mW
+Static IR drop                     0.08%           0.07%
 Limit on the drop                  2.0%            1.0%
 =================================  ==============  ==============
 
@@ -831,15 +831,15 @@ trees balanced as in section 11.1, and every quadrant clock gate is open.
 ``make scan-shift`` shifts 256 bits through each of the 16 chains of the
 final netlists of both levels.
 
-The chain lengths of runs Q10 and T9 are given in the following table.
+The chain lengths of runs Q10 and T10 are given in the following table.
 
 ====================  ================  ==============================
 Chains                Domain            Flops
 ====================  ================  ==============================
-2q and 2q+1           partition q       Q10-FIGURE and Q10-FIGURE
-8 to 13               top core_clk      T9-FIGURE to T9-FIGURE
-14                    top hclk          T9-FIGURE
-15                    top link_clk      T9-FIGURE
+2q and 2q+1           partition q       712 and 713
+8 to 13               top core_clk      768 to 769
+14                    top hclk          182
+15                    top link_clk      273
 ====================  ================  ==============================
 
 13. Verification

@@ -41,6 +41,16 @@ T5   dtp_top   clock tree    +0.665    0.000     +0.145    not run   not run  59
 T5   dtp_top   global route  +0.101    0.000     +0.054    0         not run  not measured        dtp_top_route.rst
 T5   dtp_top   sign-off      +0.577    0.000     -1.264    0         not run  596,098 um2, 40.1%  dtp_top_route.rst
 T6   dtp_top   sign-off      +0.267    0.000     -1.342    0         0        597,966 um2, 38.8%  dtp_top_signoff.rst
+Q9   dtp_quad  sign-off      +0.700    0.000     +0.086    0         0        157,742 um2         dtp_top_closure.rst
+T7   dtp_top   clock tree    +0.135    0.000     not kept  not run   not run  not measured        dtp_top_closure.rst
+T7   dtp_top   global route  -0.011    -0.014    +0.055    0         not run  not measured        dtp_top_closure.rst
+T7   dtp_top   sign-off      -0.449    -2.893    -0.015    0         0        600,096 um2, 38.9%  dtp_top_closure.rst
+T8   dtp_top   clock tree    +0.657    0.000     not kept  not run   not run  not measured        dtp_top_closure.rst
+T8   dtp_top   global route  -0.011    not kept  +0.035    0         not run  not measured        dtp_top_closure.rst
+T8   dtp_top   sign-off      passes    0.000     -0.010    0         not run  not measured        dtp_top_closure.rst
+Q10  dtp_quad  sign-off      +0.700    0.000     +0.086    0         0        157,735 um2, 52.2%  signoff_runs.rst
+T9   dtp_top   sign-off      +0.395    0.000     +0.073    0         0        600,699 um2, 39.0%  signoff_runs.rst
+T10  dtp_top   sign-off      +0.243    0.000     +0.070    0         0        601,127 um2, 39.0%  signoff_runs.rst
 ===  ========  ============  ========  ========  ========  ========  =======  ==================  =====================
 
 The Q5 sign-off run was stopped after its timing checks, and its slack
@@ -50,3 +60,10 @@ route by hand and stopped during antenna repair. The hold figure of T5 is
 its shift mode (func: -0.016 ns), and its design rule decks had not ended
 when the row was written. T6 is the top built by make on the partition of
 run Q8. Its hold figure is its shift mode (func: -0.002 ns).
+
+Q9 to T10 were made in this order, T7 in ``build/``, T8 in a trial folder,
+and Q10 with T9 and T10 by ``make signoff`` on clean checkouts. T7's
+sign-off row is its routed database before the ECO stage. T8's sign-off run was
+stopped during its design rule decks, so its setup row gives only that
+every setup item passed, and its hold figure is shift mode at the fast
+corner. The utilization of T7 to T10 is taken over the free core of T6.

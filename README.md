@@ -8,59 +8,82 @@ returns once per sub-frame, and sends one 16-bit result per pixel on a 64-bit
 valid/ready stream. The block is one top level, `dtp_top`, and four copies of
 the hardened quadrant partition `dtp_quad`, with 18 two-port 512x32 SRAMs.
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review record is
+are in [doc/interface.rst](doc/interface.rst), the chip integrator's notes
+are in [doc/integration.rst](doc/integration.rst), and the review record is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/dtp_top_routed.png" width="420" alt="dtp_top routed, run T6">
+<img src="runs/dtp_top_routed.png" width="420" alt="dtp_top routed, run T10">
 
-*dtp_top routed (run T6): the four partitions around the spine, the FIFO
+*dtp_top routed (run T10): the four partitions around the spine, the FIFO
 SRAMs at its south end.*
+
+## Status of release 1.0
+
+The design is **not signed off yet**. The last complete `make signoff`,
+run R2 on a clean checkout of commit `53efcd6` (partition Q10, top T10),
+gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top on one
+electrical item: the slew at one FIFO SRAM data pin, 0.745 ns against
+0.595 ns. Every other check of both levels passed, and so did every project
+check. Commit `e143a7a` sizes up the weak drivers of SRAM inputs in the
+ECO stage, and `2cf1037` does it before hold repair, after the first run of
+`e143a7a` read a fast-corner hold of -0.007 ns at its ECO stage and was
+stopped. The `make signoff` of the fix was still running when this README
+was written, so release 1.0 is not declared.
+[runs/signoff_runs.rst](runs/signoff_runs.rst) records both runs. The run
+before, R1 on commit `13ec8eb`, gave SIGNOFF PASS at both levels but failed
+the project's flat timing check, whose cause R2 removes.
 
 ## Targets and results
 
-The design is **not signed off**. The partition passes sign-off whole (run
-Q8); the top does not (run T6), and its misses are listed in
-[signoff/pending](signoff/pending). The figures below come from the runs
-named, on the RTL of commit `9a4dc9b` and the flow of commit `6362687`.
-Slack and clock figures are those of the sign-off runs, with extracted
-parasitics, unless the run is a placement run.
+The figures below come from run R2, one `make signoff` on a clean checkout
+of commit `53efcd6` (partition run Q10, top run T10,
+[runs/signoff_runs.rst](runs/signoff_runs.rst)). Slack and clock figures are
+sign-off's, on extracted parasitics, unless a project check is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4.0 events per cycle sustained | 4.0 | bench workload |
+| Throughput | 4.0 events per cycle sustained | 4.0 | bench workload, both levels |
 | Sweep of a quadrant | at most 1,100 cycles | 1,073 | bench workload |
-| core_clk insertion delay, flat | at most 5.1 ns | 3.009 ns slow, 1.303 ns fast | T6, clock-insertion |
-| core_clk skew, flat | at most 0.8 ns | 0.479 ns slow, 0.188 ns fast | T6, clock-insertion |
-| Static IR drop | at most 3% (2.0% partition, 1.0% top) | 0.08% partition, 0.07% top | Q8, T6 |
-| Recovery and removal | met at slow and fast corners | met in func mode; shift removal -0.046 ns flat | T6, flat-timing |
-| Setup, slow corner, func | no negative slack | partition +0.678 ns, top +0.267 ns, flat +0.346 ns | Q8, T6 |
-| Hold, func | no negative slack | partition +0.111 ns, top -0.002 ns, flat -0.099 ns | Q8, T6 |
-| Hold, shift | no negative slack | partition +0.111 ns, top -1.342 ns | Q8, T6 |
-| Partition utilization | 52% | 52.2% | Q8, quad-utilization |
-| DRC, LVS | clean | 0 markers and pass at both levels | Q8, T6 |
-| Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches | T6, stops-netlist |
-| Partition cells | about 13,000 | 4,477 synthesized, 8,193 routed | Q8 |
-| Top cells | about 12,000 | 17,364 synthesized, 25,767 placed | T6 |
-| Sign-off | SIGNOFF PASS at both levels | dtp_quad PASS; dtp_top OPEN, 27 checks pass and slack, clocks and electrical are pending | Q8, T6 |
+| Setup, func, slow corner | no negative slack | partition +0.700 ns, top +0.243 ns, flat +0.508 ns | Q10, T10, flat-timing |
+| Hold, func and shift, all corners | no negative slack | partition +0.086 ns, top +0.070 ns, flat +0.062 ns | Q10, T10, flat-timing |
+| Recovery and removal | met at slow and fast corners | met, flat removal +0.097 ns at worst | T10, flat-timing |
+| core_clk insertion delay, flat | at most 5.1 ns | 2.919 ns slow, 1.292 ns fast | T10, clock-insertion |
+| core_clk skew, flat | at most 0.8 ns | 0.252 ns slow, 0.107 ns fast | T10, clock-insertion |
+| Static IR drop | at most 3% (2.0% partition, 1.0% top) | 0.08% partition, 0.07% top | Q10, T10 |
+| Slew, load and fanout | within Liberty's and the SDC's limits | partition met; top: one FIFO SRAM pin at 0.745 ns against 0.595 ns | Q10, T10 |
+| Partition utilization | 52% | 52.2% | Q10, quad-utilization |
+| Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T10 |
+| DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault at both levels | Q10, T10 |
+| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220 at both levels | Q10, T10, antenna-strict |
+| Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches; each domain reset alone passes too | T10, stops-netlist |
+| Placed cells of both levels | about 64,000 | 58,933 (four partitions of 8,181 and the top's 26,209) | Q10, T10 |
+| Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | Q10 |
+| Top cells | about 12,000 | 17,364 synthesized, 26,209 after routing | T10 |
+| Sign-off | SIGNOFF PASS at both levels | dtp_quad PASS (30 checks); dtp_top FAIL on electrical, 30 checks pass | Q10, T10 |
 
 ## Status
 
 RTL freeze is declared at commit `9a4dc9b`. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+reason from a report, a review or a failing test, named in its commit. No
+RTL has changed since.
 
-Closed: specification and interface, reference model and testbench (ten
-runs, all passing on RTL and on both netlists from random starts), mutants
-and coverage of both levels in CI, the RTL of every unit, constraints of
-both levels and modes, the flow of both levels from synthesis to GDS and
-the partition's views, the partition's sign-off (SIGNOFF PASS, Q8), and the
-project's own checks, of which five pass ([runs/own_checks.rst](runs/own_checks.rst)).
+Closed: specification, interface and integration notes, reference model
+and testbench (ten runs, all passing on RTL and on the netlists of both
+levels), mutants and coverage of both levels in CI, the RTL of every unit,
+constraints of both levels and modes, the flow of both levels from
+synthesis to GDS with its ECO stage, the floorplan checks of both levels in
+CI, the partition's sign-off, the shift-mode clock balance, port buffers,
+the FIFO SRAM pins, hold on extracted parasitics, flat timing on joined
+parasitics with the partitions' views within 0.03 ns of flat timing on the
+paths out of a partition, the kit's stricter antenna deck, and the hand-off
+set (`make handoff`).
 
-Open: the top's shift-mode hold and port skew (the hclk and link_clk trees
-arrive 1.5 ns ahead of the core tree under scan_clk), its port buffers, the
-slew and load at two FIFO SRAMs, a 0.002 ns func hold miss, and the flat
-hold of the partitions' result paths. Each stands in
-[signoff/pending](signoff/pending) with its figure and cause, and the run
-records in [runs/](runs/) list what each run left unchecked.
+Open: the top's slew miss of run T10 (fix committed in `2cf1037`, its
+sign-off running), release 1.0, and the kit's density rules, which the
+block leaves to the chip's metal fill ([runs/decks.rst](runs/decks.rst)).
+The top synthesizes to 17,364 cells against the estimate of 12,000 (review
+row R14, missed). Each run record in [runs/](runs/) lists what it left
+unchecked.
 
 ## Build and test
 
@@ -73,13 +96,15 @@ the IHP SG13G2 PDK in `$PDK_ROOT`. The test command is
 which runs the bench, mutants and coverage of both levels through
 `signoff`, the five-bin workload against the model, the four-state
 simulation and its bad case, the partition flow through placement with its
-floorplan and scan check and the bad case that the check must catch, and the
-early sign-off checks of both levels. `.ci/run` calls it. Each stage of the
-flow is a make target (`make quad-final`, `make top-final`), with its
-database under `build/<level>/`. `make signoff` rebuilds both levels to GDS
-and runs `signoff` on each and then the project's own checks. It runs
-outside CI, and it has not yet been run end to end as one command: the runs
-recorded here ran its steps one by one.
+floorplan and scan check and the bad case that the check must catch, the
+early sign-off checks of both levels, and the top's floorplan check with
+its bad case. `.ci/run` calls it. Each stage of the flow is a make target
+(`make quad-final`, `make top-final`), with its database under
+`build/<level>/`. `make signoff` rebuilds both levels to GDS, the ECO stage
+included, runs `signoff` on each and then the project's own checks, each
+with the bad case that it must catch. `make handoff` packs the hand-off set
+into `build/handoff/`, and `make antenna-strict density` runs the kit's
+stricter antenna deck and its density rules on both GDS files.
 
 | Folder | Contents |
 |---|---|
@@ -87,8 +112,8 @@ recorded here ran its steps one by one.
 | model/, tb/ | reference model and self-checking top-level testbench |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks and reports |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface and review record |
+| doc/ | specification, interface, integration notes and review record |
 | runs/ | run table, run records and layout pictures |
 | tests/cases/ | inputs that the checks must reject |
