@@ -492,9 +492,11 @@ Each item open at the release stands in the pending list of the sign-off
 configuration, with its figure and cause. The items open when these notes
 were written are the following.
 
-- Sign-off run T10 missed one slew limit, 0.745 ns against 0.595 ns at
-  ``B_DIN[26]`` of the FIFO SRAM ``u_depth_fifo.g_sram[1]``. The ECO stage
-  now sizes up such drivers, and the run that shows it had not ended.
+- No ``make signoff`` of the final flow has run from an empty build
+  folder. Run T11 passed sign-off at both levels, but its build started
+  from a copy of T10's, with the ECO stage and what follows it run again.
+  T10 had missed one slew limit (0.745 ns against 0.595 ns at ``B_DIN[26]``
+  of ``u_depth_fifo.g_sram[1]``), which T11's ECO stage repairs.
 - The partition's timing views are written with an ideal clock edge. On the
   paths out of a partition they agree with flat timing within 0.03 ns
   (setup) and 0.014 ns (hold). On the paths into it, flat timing reads up

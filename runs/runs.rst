@@ -51,6 +51,7 @@ T8   dtp_top   sign-off      passes    0.000     -0.010    0         not run  no
 Q10  dtp_quad  sign-off      +0.700    0.000     +0.086    0         0        157,735 um2, 52.2%  signoff_runs.rst
 T9   dtp_top   sign-off      +0.395    0.000     +0.073    0         0        600,699 um2, 39.0%  signoff_runs.rst
 T10  dtp_top   sign-off      +0.243    0.000     +0.070    0         0        601,127 um2, 39.0%  signoff_runs.rst
+T11  dtp_top   sign-off      +0.211    0.000     +0.070    0         0        601,191 um2, 39.0%  signoff_runs.rst
 ===  ========  ============  ========  ========  ========  ========  =======  ==================  =====================
 
 The Q5 sign-off run was stopped after its timing checks, and its slack
@@ -61,9 +62,10 @@ its shift mode (func: -0.016 ns), and its design rule decks had not ended
 when the row was written. T6 is the top built by make on the partition of
 run Q8. Its hold figure is its shift mode (func: -0.002 ns).
 
-Q9 to T10 were made in this order, T7 in ``build/``, T8 in a trial folder,
-and Q10 with T9 and T10 by ``make signoff`` on clean checkouts. T7's
+Q9 to T11 were made in this order, T7 in ``build/``, T8 in a trial folder,
+Q10 with T9 and T10 by ``make signoff`` on clean checkouts, and T11 by
+``make signoff`` from a copy of T10's build, with the changed ECO stage. T7's
 sign-off row is its routed database before the ECO stage. T8's sign-off run was
 stopped during its design rule decks, so its setup row gives only that
 every setup item passed, and its hold figure is shift mode at the fast
-corner. The utilization of T7 to T10 is taken over the free core of T6.
+corner. The utilization of T7 to T11 is taken over the free core of T6.

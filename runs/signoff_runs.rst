@@ -23,7 +23,14 @@ Run   Commit   Levels            Wall time   dtp_quad            dtp_top
 R1    13ec8eb  Q10, T9           2 h 10 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R2    53efcd6  Q10, T10          2 h 8 min   SIGNOFF PASS, 30    SIGNOFF FAIL,
                                                                  electrical
+R3    969850b  Q10, T11          1 h 21 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
 ====  =======  ================  ==========  ==================  ==================
+
+R3 started from a copy of R2's build (``dtp_quad/`` and ``dtp_top/``), so
+make ran again only what the changed ECO script feeds: the ECO stage of
+both levels, the final stage, the partition's views, and everything after.
+The partition's ECO changed nothing, and its database, netlist and views
+are byte-identical to those of R2. The top T11 is T10 with the new ECO.
 
 The partition is the same in both runs (Q10): no partition script changed
 between the two commits, and the flow repeats exactly at fixed thread
@@ -186,8 +193,8 @@ LVS                      pass                  pass
 Antenna                  pass                  pass
 =======================  ====================  ======================
 
-6. Not run
-==========
+6. Stopped runs and what was not run
+====================================
 
 The typical corner was not timed flat. The kit's stricter antenna deck and
 its density rules are not part of ``make signoff``. They ran once on the
@@ -198,6 +205,118 @@ build, so that only the ECO stage and what follows it ran again. Its func
 session read fast-corner hold at -0.007 ns after the sizing, because the
 stronger drivers shortened the hold-critical SRAM data paths after hold
 repair. The other was a clean run, stopped before its top's ECO stage,
-since it would have met the same fault. Commit 2cf1037 sizes the drivers before
-hold repair. Its ``make signoff``, from a copy of R2's build in the same
-way, had not finished when this record was written.
+since it would have met the same fault. Commit 2cf1037 sizes the drivers
+before hold repair, and R3 is its run.
+
+No ``make signoff`` of the final flow has run from an empty build folder.
+
+7. Run R3
+=========
+
+R3 signed off both levels, and every project check passed. Its ECO sized
+up five drivers of FIFO SRAM inputs before hold repair, two of them::
+
+    eco: place9612 sized up for u_depth_fifo.g_sram[1].u_sram.u_macro/B_DIN[25] at 0.538 ns
+    eco: place9614 sized up for u_depth_fifo.g_sram[1].u_sram.u_macro/B_DIN[26] at 0.751 ns
+    eco: after  func  setup slow +0.117 ns, hold slow +0.185 ns, hold fast +0.050 ns
+
+The record check passed against the figures of T10, with no renewal during
+the run. The project's checks of R3 gave the following lines::
+
+    PASS flat parasitics slow: every driver with loads annotated in full
+    PASS flat parasitics fast: every driver with loads annotated in full
+    PASS flat timing func slow: setup +0.482 ns, hold +0.151 ns, recovery +3.534 ns, removal +0.790 ns
+    PASS flat timing func fast: setup +3.597 ns, hold +0.078 ns, recovery +6.429 ns, removal +0.283 ns
+    PASS flat timing shift slow: setup +20.448 ns, hold +0.151 ns, recovery +23.494 ns, removal +0.296 ns
+    PASS flat timing shift fast: setup +25.447 ns, hold +0.061 ns, recovery +26.589 ns, removal +0.097 ns
+    PASS clock insertion slow: 2.919 ns latest of 10378 core_clk sinks, at most 5.1 ns
+    PASS clock skew slow: 0.252 ns block-wide, at most 0.8 ns
+    PASS sram clocks slow: 36 of 36 pins, worst -0.068 ns at u_quad3/u_bank0.u_sram_high.u_macro/B_CLK, within 0.1 ns
+    PASS clock insertion fast: 1.292 ns latest of 10378 core_clk sinks, at most 5.1 ns
+    PASS clock skew fast: 0.107 ns block-wide, at most 0.8 ns
+    PASS sram clocks fast: 36 of 36 pins, worst -0.032 ns at u_quad0/u_bank0.u_sram_high.u_macro/B_CLK, within 0.1 ns
+    PASS utilization: 52.2% (157735 um2 of cells over 302403 um2 of core less 4 SRAMs and halos, 52 +- 2% wanted)
+    PASS four-state: 0 of 16087 control output samples unknown from reset on (439 window cycles, 2345 stream words)
+    PASS scan shift: 16 chains, 10765 flops, 256 pattern bits each
+    PASS stops on netlists: 41174 core cycles, core_reset 20125, hclk_reset 51743, link_reset 14533, every stream word as the model gives it
+    signoff: 16 passed, 0 failed
+
+Each of the seven bad cases was caught.
+
+``signoff run --release``, the release bars with nothing open, was run on
+R3's build for each level afterwards, and gave::
+
+    SIGNOFF PASS dtp_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dtp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff-set`` then packed the hand-off set of R3 in 36 s, 19 files
+and 163 MB, with a manifest that names commit 969850b and a clean tree. Its
+pin and layout checks passed. The kit's stricter antenna deck on T11's GDS
+found no gate over 220 (worst 214.9, inside the partition).
+
+The figures of R3, written by ``scripts/signoff_summary.py`` from its
+reports, are given below.
+
+The verdict of each level is given in the following table.
+
+========  =======  =============  =================
+Level     Verdict  Checks passed  Checks not passed
+========  =======  =============  =================
+dtp_quad  PASS     30             none
+dtp_top   PASS     31             none
+========  =======  =============  =================
+
+The worst slack and the total negative slack of each check, mode and corner
+are given in the following table, in ns.
+
+========  =====  =====  ======  =======  =====
+Level     Check  Mode   Corner  WNS      TNS
+========  =====  =====  ======  =======  =====
+dtp_quad  setup  func   slow    +0.700   0.000
+dtp_quad  setup  func   typ     +3.188   0.000
+dtp_quad  setup  func   fast    +3.510   0.000
+dtp_quad  setup  shift  slow    +27.292  0.000
+dtp_quad  setup  shift  typ     +27.890  0.000
+dtp_quad  setup  shift  fast    +28.217  0.000
+dtp_quad  hold   func   slow    +0.297   0.000
+dtp_quad  hold   func   typ     +0.163   0.000
+dtp_quad  hold   func   fast    +0.086   0.000
+dtp_quad  hold   shift  slow    +0.297   0.000
+dtp_quad  hold   shift  typ     +0.163   0.000
+dtp_quad  hold   shift  fast    +0.086   0.000
+dtp_top   setup  func   slow    +0.211   0.000
+dtp_top   setup  func   typ     +2.532   0.000
+dtp_top   setup  func   fast    +3.658   0.000
+dtp_top   setup  shift  slow    +23.138  0.000
+dtp_top   setup  shift  typ     +25.540  0.000
+dtp_top   setup  shift  fast    +26.857  0.000
+dtp_top   hold   func   slow    +0.264   0.000
+dtp_top   hold   func   typ     +0.156   0.000
+dtp_top   hold   func   fast    +0.070   0.000
+dtp_top   hold   shift  slow    +0.264   0.000
+dtp_top   hold   shift  typ     +0.156   0.000
+dtp_top   hold   shift  fast    +0.070   0.000
+========  =====  =====  ======  =======  =====
+
+The clock, power and layout figures of each level are given in the following table.
+
+=======================  ====================  ======================
+Item                     dtp_quad              dtp_top
+=======================  ====================  ======================
+Die area                 974,529 um2           6,070,411 um2
+Die                      901.44 x 1,081.08 um  2,699.04 x 2,249.10 um
+Placed cells             8,181                 26,213
+Synthesized cells        4,461                 17,364
+Cell area                157,735 um2           601,191 um2
+Utilization of the rows  81.5%                 81.9%
+Clock latency            1.376 ns              2.913 ns
+Clock skew               0.223 ns              0.454 ns
+Port skew                0.079 ns              0.302 ns
+Power on the workload    20.0 mW               127.4 mW
+Static IR drop           0.08%                 0.07%
+Wire                     456,726 um            2,000,476 um
+DRC violations           0                     0
+Router violations        0                     0
+LVS                      pass                  pass
+Antenna                  pass                  pass
+=======================  ====================  ======================

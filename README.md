@@ -12,54 +12,48 @@ are in [doc/interface.rst](doc/interface.rst), the chip integrator's notes
 are in [doc/integration.rst](doc/integration.rst), and the review record is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/dtp_top_routed.png" width="420" alt="dtp_top routed, run T10">
+<img src="runs/dtp_top_routed.png" width="420" alt="dtp_top routed, run T11">
 
-*dtp_top routed (run T10): the four partitions around the spine, the FIFO
+*dtp_top routed (run T11): the four partitions around the spine, the FIFO
 SRAMs at its south end.*
 
 ## Status of release 1.0
 
-The design is **not signed off yet**. The last complete `make signoff`,
-run R2 on a clean checkout of commit `53efcd6` (partition Q10, top T10),
-gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top on one
-electrical item: the slew at one FIFO SRAM data pin, 0.745 ns against
-0.595 ns. Every other check of both levels passed, and so did every project
-check. Commit `e143a7a` sizes up the weak drivers of SRAM inputs in the
-ECO stage, and `2cf1037` does it before hold repair, after the first run of
-`e143a7a` read a fast-corner hold of -0.007 ns at its ECO stage and was
-stopped. The `make signoff` of the fix was still running when this README
-was written, so release 1.0 is not declared.
-[runs/signoff_runs.rst](runs/signoff_runs.rst) records both runs. The run
-before, R1 on commit `13ec8eb`, gave SIGNOFF PASS at both levels but failed
-the project's flat timing check, whose cause R2 removes.
+Both levels pass sign-off. Run R3, one `make signoff` on a clean checkout
+of commit `969850b` (partition Q10, top T11), gave SIGNOFF PASS for
+`dtp_quad` (30 checks) and for `dtp_top` (31 checks), and every project
+check passed. R3 did not start from an empty build folder: it started from
+a copy of the build of run R2 (commit `53efcd6`), so only the ECO stage of
+both levels and what follows it ran again. No `make signoff` of the final
+flow has yet run from an empty folder, so release 1.0 is not declared. The
+runs are recorded in [runs/signoff_runs.rst](runs/signoff_runs.rst).
 
 ## Targets and results
 
-The figures below come from run R2, one `make signoff` on a clean checkout
-of commit `53efcd6` (partition run Q10, top run T10,
-[runs/signoff_runs.rst](runs/signoff_runs.rst)). Slack and clock figures are
-sign-off's, on extracted parasitics, unless a project check is named.
+The figures below come from run R3 (partition run Q10, top run T11).
+Slack and clock figures are sign-off's, on extracted parasitics, unless a
+project check is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4.0 events per cycle sustained | 4.0 | bench workload, both levels |
 | Sweep of a quadrant | at most 1,100 cycles | 1,073 | bench workload |
-| Setup, func, slow corner | no negative slack | partition +0.700 ns, top +0.243 ns, flat +0.508 ns | Q10, T10, flat-timing |
-| Hold, func and shift, all corners | no negative slack | partition +0.086 ns, top +0.070 ns, flat +0.062 ns | Q10, T10, flat-timing |
-| Recovery and removal | met at slow and fast corners | met, flat removal +0.097 ns at worst | T10, flat-timing |
-| core_clk insertion delay, flat | at most 5.1 ns | 2.919 ns slow, 1.292 ns fast | T10, clock-insertion |
-| core_clk skew, flat | at most 0.8 ns | 0.252 ns slow, 0.107 ns fast | T10, clock-insertion |
-| Static IR drop | at most 3% (2.0% partition, 1.0% top) | 0.08% partition, 0.07% top | Q10, T10 |
-| Slew, load and fanout | within Liberty's and the SDC's limits | partition met; top: one FIFO SRAM pin at 0.745 ns against 0.595 ns | Q10, T10 |
+| Setup, func, slow corner | no negative slack | partition +0.700 ns, top +0.211 ns, flat +0.482 ns | Q10, T11, flat-timing |
+| Hold, func and shift, all corners | no negative slack | partition +0.086 ns, top +0.070 ns, flat +0.061 ns | Q10, T11, flat-timing |
+| Recovery and removal | met at slow and fast corners | met, flat removal +0.097 ns at worst | T11, flat-timing |
+| core_clk insertion delay, flat | at most 5.1 ns | 2.919 ns slow, 1.292 ns fast | T11, clock-insertion |
+| core_clk skew, flat | at most 0.8 ns | 0.252 ns slow, 0.107 ns fast | T11, clock-insertion |
+| Static IR drop | at most 3% (2.0% partition, 1.0% top) | 0.08% partition, 0.07% top | Q10, T11 |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met at both levels | Q10, T11 |
 | Partition utilization | 52% | 52.2% | Q10, quad-utilization |
-| Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T10 |
-| DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault at both levels | Q10, T10 |
-| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220 at both levels | Q10, T10, antenna-strict |
-| Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches; each domain reset alone passes too | T10, stops-netlist |
-| Placed cells of both levels | about 64,000 | 58,933 (four partitions of 8,181 and the top's 26,209) | Q10, T10 |
+| Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T11 |
+| DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault at both levels | Q10, T11 |
+| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220 at both levels | Q10, T11, antenna-strict |
+| Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches; each domain reset alone passes too | T11, stops-netlist |
+| Placed cells of both levels | about 64,000 | 58,937 (four partitions of 8,181 and the top's 26,213) | Q10, T11 |
 | Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | Q10 |
-| Top cells | about 12,000 | 17,364 synthesized, 26,209 after routing | T10 |
-| Sign-off | SIGNOFF PASS at both levels | dtp_quad PASS (30 checks); dtp_top FAIL on electrical, 30 checks pass | Q10, T10 |
+| Top cells | about 12,000 | 17,364 synthesized, 26,213 after routing | T11 |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | Q10, T11 |
 
 ## Status
 
@@ -72,18 +66,18 @@ and testbench (ten runs, all passing on RTL and on the netlists of both
 levels), mutants and coverage of both levels in CI, the RTL of every unit,
 constraints of both levels and modes, the flow of both levels from
 synthesis to GDS with its ECO stage, the floorplan checks of both levels in
-CI, the partition's sign-off, the shift-mode clock balance, port buffers,
-the FIFO SRAM pins, hold on extracted parasitics, flat timing on joined
-parasitics with the partitions' views within 0.03 ns of flat timing on the
-paths out of a partition, the kit's stricter antenna deck, and the hand-off
-set (`make handoff`).
+CI, sign-off of both levels (R3), the shift-mode clock balance, port
+buffers, the FIFO SRAM pins, hold on extracted parasitics, flat timing on
+joined parasitics with the partitions' views within 0.03 ns of flat timing
+on the paths out of a partition, the kit's stricter antenna deck, and the
+hand-off set (`make handoff`).
 
-Open: the top's slew miss of run T10 (fix committed in `2cf1037`, its
-sign-off running), release 1.0, and the kit's density rules, which the
-block leaves to the chip's metal fill ([runs/decks.rst](runs/decks.rst)).
-The top synthesizes to 17,364 cells against the estimate of 12,000 (review
-row R14, missed). Each run record in [runs/](runs/) lists what it left
-unchecked.
+Open: a `make signoff` of the final flow from an empty build folder, and
+with it release 1.0. The kit's density rules are not met without metal
+fill, which the block leaves to the chip
+([runs/decks.rst](runs/decks.rst)). The top synthesizes to 17,364 cells
+against the estimate of 12,000 (review row R14, missed). Each run record in
+[runs/](runs/) lists what it left unchecked.
 
 ## Build and test
 
