@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 CHECKS       ?= $(BUILD)/checks
-DECKS        := $(CHECKS)/decks
+DECKS        := $(abspath $(CHECKS)/decks)
 DECK_THREADS := 4
 DECK_TIMEOUT := 7200
 KIT_DRC      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
@@ -38,6 +38,8 @@ $(DECKS)/antenna_strict.drc: $(KIT_DRC)/rule_decks/antenna.drc
 	mv $@.new $@
 
 # One level: name (its top cell) and GDS. Run in a subshell of its own.
+# KLayout resolves a relative report path against the GDS's folder, so the
+# deck folder is given as an absolute path.
 antenna_strict = test -s $(2) || { echo "FAIL antenna strict $(1): no GDS $(2)"; exit 1; }; \
 	rm -f $(DECKS)/antenna_$(1).*; \
 	/usr/bin/time -o $(DECKS)/antenna_$(1).time -f "%e s, %M kB" \
