@@ -17,14 +17,16 @@ that the specification now carries and the test or run that covers it. A run
 named here is a run of the top-level testbench (tb/) unless another check is
 named.
 
-The result column is that of the sign-off runs Q10 (partition) and T10
-(top), made by ``make signoff`` on a clean checkout of commit 53efcd6, with the bench runs and floorplan checks of CI and the
-project's own checks on them. R11 rests on the grid, LVS and IR checks of
+The result column is that of the release 1.0 run, one ``make signoff`` on a
+clean checkout of commit 72378a0 from an empty build folder, which built the
+partition Q10 and the top T11. The bench runs of both levels ran there
+inside sign-off, with the project's own checks after it, and the floorplan
+checks ran in CI on the same commit. R11 rests on the grid, LVS and IR checks of
 both levels, R12 on the flat clock insertion check (SRAM clock pins within
 0.068 ns of their registers), R13 on the top's hold at both corners on
 the tdc_* inputs, and S1 on the crossing check of both levels. R14 is
 missed: the top synthesizes to 17,364 cells in run T6 against 12,000, and to
-17,364 in run T10 on the same RTL, mostly for the queue storage and the
+17,364 in run T11 on the same RTL, mostly for the queue storage and the
 event counters (Cell counts at the first synthesis, section 3). R15 rests on
 the top floorplan check of CI (``make top-check`` with
 ``scripts/check_top_floorplan.tcl``, and its bad case

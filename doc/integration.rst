@@ -89,8 +89,8 @@ link_clk    func    1.033 to 1.216         0.450 to 0.558
 scan_clk    shift   2.615 to 3.124         1.220 to 1.398
 ==========  ======  =====================  =====================
 
-The figures are those of run T10 on partition run Q10. The typical corner
-was not timed flat. The core_clk figures count 10,344 register and SRAM
+The figures are those of the release run R4 (top T11 on partition Q10). The
+typical corner was not timed flat. The core_clk figures count 10,344 register and SRAM
 clock pins, 34 of them SRAM pins.
 
 The TDC array and the output serializer are balanced to the block's core_clk
@@ -109,7 +109,7 @@ core_clk spread, latest less earliest  0.252         0.106
 link_clk mean insertion                1.176         0.520
 =====================================  ============  ============
 
-The figures are those of run T10.
+The figures are those of the release run R4.
 
 3. Ports and timing
 ===================
@@ -313,10 +313,10 @@ Static IR drop in the top                  0.07%         1.0%
 =========================================  ============  ======
 
 The currents are estimates: sign-off's power check gave 127.4 mW for the
-whole block on the workload activity (run T10, with each partition counted
+whole block on the workload activity (run T11, with each partition counted
 at the 20.0 mW of its own run Q10), taken here at the nominal 1.2 V. The
 activity comes from a run without cell delays, so glitch power is left out.
-The drops are those of runs Q10 and T10.
+The drops are those of runs Q10 and T11.
 
 The 3% limit of the specification is shared as 2.0% in the partition and
 1.0% in the top (Carmel-DTP depth tracker specification, section 9.6),
@@ -371,7 +371,7 @@ Chains    Ports                                        Domain                Flo
 15        scan_in[15], scan_out[15]                    top, link_clk         273
 ========  ===========================================  ====================  ============
 
-The lengths are those of runs Q10 and T10 (10,765 flops in all).
+The lengths are those of runs Q10 and T11 (10,765 flops in all).
 
 A shift of the longest chain takes its length in scan_clk cycles of 40 ns.
 ``make scan-shift`` shifts 256 bits through each chain of the netlists of
@@ -441,7 +441,7 @@ the model, the window and gap lengths, the first window after the core reset,
 SWEEP_LEN, and the DROPPED_WORDS, PAD_WORDS and DISCARD_WORDS that the stream
 implies. It fails when a quadrant clock, hclk or link_clk has fewer than 20
 stops, and when the run takes 50,000 core cycles or more. On the netlists of
-runs Q10 and T10 it passed as follows::
+the release run R4 (Q10 and T11) it passed as follows::
 
     PASS stops on netlists: 41174 core cycles, core_reset 20125, hclk_reset 51743, link_reset 14533, every stream word as the model gives it
 
@@ -488,15 +488,9 @@ handed off without metal fill, and metal fill, with its timing check, is
 left to the chip. The figures of each rule are in the run records
 (Kit's stricter antenna deck and density rules, section 2).
 
-Each item open at the release stands in the pending list of the sign-off
-configuration, with its figure and cause. The items open when these notes
-were written are the following.
+The pending list of the sign-off configuration is empty at the release. The
+items below are open for the chip.
 
-- No ``make signoff`` of the final flow has run from an empty build
-  folder. Run T11 passed sign-off at both levels, but its build started
-  from a copy of T10's, with the ECO stage and what follows it run again.
-  T10 had missed one slew limit (0.745 ns against 0.595 ns at ``B_DIN[26]``
-  of ``u_depth_fifo.g_sram[1]``), which T11's ECO stage repairs.
 - The partition's timing views are written with an ideal clock edge. On the
   paths out of a partition they agree with flat timing within 0.03 ns
   (setup) and 0.014 ns (hold). On the paths into it, flat timing reads up

@@ -625,19 +625,19 @@ replaced by a second mode's constraints. Hold takes buffers only, since a
 delay cell's slow edge could break an SRAM pin's slew limit. Only new and
 resized cells move, and the changed nets are routed again.
 
-The worst slack of the sign-off runs Q10 and T10, on extracted parasitics,
-is given in the following table. Hold is the worst over the corners timed.
+The worst slack of the sign-off runs Q10 and T11, which the release run R4
+rebuilt, on extracted parasitics, is given in the following table. Hold is the worst over the corners timed.
 The top is timed through the partition's timing views of Q10, and the flat
 rows come from the project's own check (``make flat-timing``) on the
 netlists of both levels.
 
 =================================  ==============  ==============
-Slack (ns)                         Q10             T10
+Slack (ns)                         Q10             T11
 =================================  ==============  ==============
-Setup, func, slow corner           +0.700          +0.243
+Setup, func, slow corner           +0.700          +0.211
 Hold, func                         +0.086          +0.070
-Hold, shift                        +0.086          +0.071
-Setup, func, slow, flat            -               +0.508
+Hold, shift                        +0.086          +0.070
+Setup, func, slow, flat            -               +0.482
 Hold, func, flat                   -               +0.078
 =================================  ==============  ==============
 
@@ -717,18 +717,18 @@ that a partition drives, and beside each input port.
 
 The floorplan check of CI (``make top-check``, with its bad case) holds the
 outline, the partitions, the FIFO SRAMs with their channel, and the pins to
-this section. The outline and size of run T10 are given in the following
+this section. The outline and size of run T11 are given in the following
 table, beside what the floorplan derives.
 
 =================================  ==========================  ==============
-Item                               Derived                     T10
+Item                               Derived                     T11
 =================================  ==========================  ==============
 Die                                2,699.04 x 2,249.10 um      2,699.04 x 2,249.10 um
 Gap between partition rows         41.58 um                    41.58 um
 Spine                              core less two partitions    855.84 um
 FIFO SRAM channel                  89.83 um                    89.83 um
 Synthesized cells                  -                           17,364
-Cells after routing, without fill  -                           26,209
+Cells after routing, without fill  -                           26,213
 Utilization of the free core       -                           39.0%
 =================================  ==========================  ==============
 
@@ -768,8 +768,8 @@ link_clk root muxes bring each tree's mean arrival under scan_clk to that of
 the core registers (section 9.5). The functional input of each mux is left
 as it is.
 
-The clock figures of run T10 are given in the following table. The first
-three rows are measured flat on the netlists and parasitics of T10 and Q10
+The clock figures of run T11 are given in the following table. The first
+three rows are measured flat on the netlists and parasitics of T11 and Q10
 (``make clock-insertion``), each sink's arrival taken midway between early
 and late, so that the derates do not count as skew. The check reads one
 SPEF for each corner, with both levels joined at the partition pins. The
@@ -799,7 +799,7 @@ and horizontal TopMetal2 chip power, which joins each partition's TopMetal1
 pins. Over the upright FIFO SRAMs the supply pins run horizontally, so
 TopMetal1 stripes every 20 um cross both bands of each.
 
-The power and static IR drop of runs Q10 and T10 are given in the following
+The power and static IR drop of runs Q10 and T11 are given in the following
 table. Power is taken at the typical corner on the activity of the workload
 run, with the SRAMs' power from their typical Liberty view, and the top's
 figure counts each partition at the power of its own run. Each level's drop
@@ -807,7 +807,7 @@ is computed at that power with the supplies ideal at that level's pins. All
 four figures are estimates.
 
 =================================  ==============  ==============
-Figure                             Partition, Q10  Top, T10
+Figure                             Partition, Q10  Top, T11
 =================================  ==============  ==============
 Power on the workload              20.0 mW         127.4 mW
 Static IR drop                     0.08%           0.07%
@@ -831,7 +831,7 @@ trees balanced as in section 11.1, and every quadrant clock gate is open.
 ``make scan-shift`` shifts 256 bits through each of the 16 chains of the
 final netlists of both levels.
 
-The chain lengths of runs Q10 and T10 are given in the following table.
+The chain lengths of runs Q10 and T11 are given in the following table.
 
 ====================  ================  ==============================
 Chains                Domain            Flops

@@ -21,7 +21,11 @@ Partition, Q9 and Q10           no gate over 220, 6 gates (2 nets)    169 s
                                 from 201.8 to 214.9
 Top, T7                         2 gates at 234.9, 2 at 210.1          615 s
 Top, T8                         2 gates at 227.7                      not kept
-Top, T10                        no gate over 220, 6 gates from 201.8  596 s   
+Top, T10                        no gate over 220, 6 gates from 201.8  596 s
+                                to 214.9, all inside the partitions
+Partition Q10, release run R4   no gate over 220, 6 gates from 201.8  124 s
+                                to 214.9
+Top T11, release run R4         no gate over 220, 6 gates from 201.8  481 s
                                 to 214.9, all inside the partitions
 ==============================  ====================================  ========
 
@@ -59,6 +63,9 @@ M5.j        >= 35%   13.80%         9.94%
 TM1.c       >= 25%   10.00%         11.36%
 TM2.c       >= 25%   0.00%          19.18%
 ==========  =======  =============  ==============
+
+The release run R4 (Q10 and T11) gave the same densities, to the hundredth
+of a point, in 109 s and 803 s.
 
 The window rules of Metal1 to Metal5 (800 um windows, at least 25%) miss in
 some windows of both levels, which the chip's fill also covers. Filling the

@@ -69,3 +69,7 @@ sign-off row is its routed database before the ECO stage. T8's sign-off run was
 stopped during its design rule decks, so its setup row gives only that
 every setup item passed, and its hold figure is shift mode at the fast
 corner. The utilization of T7 to T11 is taken over the free core of T6.
+
+The release run R4, a ``make signoff`` of commit 72378a0 from an empty build
+folder, rebuilt Q10 and T11 byte for byte, so they have no rows of their
+own (Release 1.0, section 2).

@@ -1,30 +1,30 @@
 name,figure,value
 dtp_quad,bench_events_per_cycle,4
 dtp_quad,bench_sweep_cycles,1073
-dtp_quad,cell_area_um2,157619
-dtp_quad,core_area_um2,945956
-dtp_quad,die_area_um2,988021
+dtp_quad,cell_area_um2,157735
+dtp_quad,core_area_um2,932747
+dtp_quad,die_area_um2,974529
 dtp_quad,excepted_endpoints,0
 dtp_quad,exceptions,2
-dtp_quad,hold_slack_ns,0.086895
+dtp_quad,hold_slack_ns,0.086168
 dtp_quad,period_ns,8.695
-dtp_quad,power_mw,20.011
-dtp_quad,setup_slack_ns,0.618826
+dtp_quad,power_mw,20.0075
+dtp_quad,setup_slack_ns,0.700258
 dtp_quad,synth_cells,4461
 dtp_quad,timed_endpoints,6380
-dtp_quad,wire_length_um,455552
+dtp_quad,wire_length_um,456726
 dtp_top,bench_events_per_cycle,4
 dtp_top,bench_sweep_cycles,1073
-dtp_top,cell_area_um2,597966
+dtp_top,cell_area_um2,601191
 dtp_top,core_area_um2,5.85913e+06
 dtp_top,die_area_um2,6.07041e+06
 dtp_top,excepted_endpoints,414
 dtp_top,exceptions,6
-dtp_top,hold_slack_ns,0.070487
+dtp_top,hold_slack_ns,0.070442
 dtp_top,max_delays_ns,8
 dtp_top,period_ns,8.695
-dtp_top,power_mw,127.026
-dtp_top,setup_slack_ns,0.243175
+dtp_top,power_mw,127.393
+dtp_top,setup_slack_ns,0.21137
 dtp_top,synth_cells,17364
 dtp_top,timed_endpoints,24493
 dtp_top,wire_length_um,2.00048e+06

@@ -24,6 +24,7 @@ R1    13ec8eb  Q10, T9           2 h 10 min  SIGNOFF PASS, 30    SIGNOFF PASS, 3
 R2    53efcd6  Q10, T10          2 h 8 min   SIGNOFF PASS, 30    SIGNOFF FAIL,
                                                                  electrical
 R3    969850b  Q10, T11          1 h 21 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
+R4    72378a0  Q10, T11          2 h 5 min   SIGNOFF PASS, 30    SIGNOFF PASS, 31
 ====  =======  ================  ==========  ==================  ==================
 
 R3 started from a copy of R2's build (``dtp_quad/`` and ``dtp_top/``), so
@@ -208,7 +209,8 @@ repair. The other was a clean run, stopped before its top's ECO stage,
 since it would have met the same fault. Commit 2cf1037 sizes the drivers
 before hold repair, and R3 is its run.
 
-No ``make signoff`` of the final flow has run from an empty build folder.
+Until run R4, no ``make signoff`` of the final flow had run from an empty
+build folder.
 
 7. Run R3
 =========
@@ -320,3 +322,14 @@ Router violations        0                     0
 LVS                      pass                  pass
 Antenna                  pass                  pass
 =======================  ====================  ======================
+
+8. Run R4
+=========
+
+R4 is the release run of release 1.0. It ran from an empty build folder on
+commit 72378a0, which after R3's commit adds records, documents and the
+script that writes their tables, and empties the pending list of its last
+row (flat timing, met since R2). It rebuilt the partition Q10 and the top
+T11 byte for byte. Both levels passed sign-off, every project check and bad
+case passed, and the record check passed with no renewal. Its record, with
+the release sign-off and the hand-off set, is Release 1.0.

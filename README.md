@@ -19,20 +19,22 @@ SRAMs at its south end.*
 
 ## Status of release 1.0
 
-Both levels pass sign-off. Run R3, one `make signoff` on a clean checkout
-of commit `969850b` (partition Q10, top T11), gave SIGNOFF PASS for
-`dtp_quad` (30 checks) and for `dtp_top` (31 checks), and every project
-check passed. R3 did not start from an empty build folder: it started from
-a copy of the build of run R2 (commit `53efcd6`), so only the ECO stage of
-both levels and what follows it ran again. No `make signoff` of the final
-flow has yet run from an empty folder, so release 1.0 is not declared. The
-runs are recorded in [runs/signoff_runs.rst](runs/signoff_runs.rst).
+Release 1.0 is built from commit `72378a0`. Run R4, one `make signoff` on a
+clean checkout of that commit with `build/` linked to an empty folder, rebuilt
+both levels from synthesis to GDS in 2 h 5 min and gave SIGNOFF PASS for
+`dtp_quad` (30 checks) and `dtp_top` (31 checks). Every project check and
+every bad case passed, and `signoff/pending` is empty. `signoff run --release`
+then passed at both levels, and `make handoff` packed the hand-off set. Later
+commits change only records, documents and checks outside `make signoff`
+(the decks' report path). The release is recorded in
+[runs/release.rst](runs/release.rst), and the earlier sign-off runs in
+[runs/signoff_runs.rst](runs/signoff_runs.rst).
 
 ## Targets and results
 
-The figures below come from run R3 (partition run Q10, top run T11).
-Slack and clock figures are sign-off's, on extracted parasitics, unless a
-project check is named.
+The figures below come from the release run R4 on commit `72378a0`
+(partition run Q10, top run T11). Slack and clock figures are sign-off's, on
+extracted parasitics, unless a project check is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,23 +63,25 @@ RTL freeze is declared at commit `9a4dc9b`. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. No
 RTL has changed since.
 
-Closed: specification, interface and integration notes, reference model
-and testbench (ten runs, all passing on RTL and on the netlists of both
-levels), mutants and coverage of both levels in CI, the RTL of every unit,
-constraints of both levels and modes, the flow of both levels from
-synthesis to GDS with its ECO stage, the floorplan checks of both levels in
-CI, sign-off of both levels (R3), the shift-mode clock balance, port
-buffers, the FIFO SRAM pins, hold on extracted parasitics, flat timing on
-joined parasitics with the partitions' views within 0.03 ns of flat timing
-on the paths out of a partition, the kit's stricter antenna deck, and the
-hand-off set (`make handoff`).
+Closed: specification, interface and integration notes, reference model and
+testbench (ten runs, all passing on RTL and on the netlists of both levels),
+mutant and coverage checks of both levels in CI, the RTL of every unit,
+constraints of both levels and modes, the flow of both levels from synthesis
+to GDS with its ECO stage, the floorplan checks of both levels in CI,
+sign-off of both levels from an empty build folder (R4), the shift-mode
+clock balance, port buffers, the FIFO SRAM pins, hold on extracted
+parasitics, flat timing on joined parasitics with the partitions' views
+within 0.03 ns of flat timing on the paths out of a partition, the kit's
+stricter antenna deck, the hand-off set (`make handoff`), and release 1.0.
 
-Open: a `make signoff` of the final flow from an empty build folder, and
-with it release 1.0. The kit's density rules are not met without metal
-fill, which the block leaves to the chip
-([runs/decks.rst](runs/decks.rst)). The top synthesizes to 17,364 cells
-against the estimate of 12,000 (review row R14, missed). Each run record in
-[runs/](runs/) lists what it left unchecked.
+Open: three mutants survive the testbench at each level, although the
+`mutants` check passes its bars. Each is a weakness of the testbench and is
+listed in the release record. The kit's density rules are not met without
+metal fill, which the block leaves to the chip
+([runs/decks.rst](runs/decks.rst)). The typical corner is not timed flat.
+The top synthesizes to 17,364 cells against the estimate of 12,000 (review
+row R14, missed). Each run record in [runs/](runs/) lists what it left
+unchecked.
 
 ## Build and test
 
