@@ -180,4 +180,5 @@ survive the testbench at each level::
     dtp_top  survivor 99 (control): rtl/dtp_tracker.sv:40: u_quad2.u_tracker.fetched_valid is never reset
 
 Each is a weakness of the release's testbench and is open until a test
-catches it.
+catches it. Why no run sees them, and the tests tried, are recorded in
+Surviving mutants of release 1.0.

@@ -1,0 +1,90 @@
+.. ------------------------------------------------------------------
+.. mutants.rst   Surviving mutants of release 1.0
+.. ------------------------------------------------------------------
+
+==================================
+Surviving mutants of release 1.0
+==================================
+
+1. Result
+=========
+
+The ``mutants`` check of the sign-off command draws 30 mutants over all
+modules and 20 more in control logic at each level, and the testbench must
+catch 26 and 14 of them. On commit 72378a0 (release run R4, and again in a
+separate ``signoff run --only bench,gatesim,coverage,mutants`` of each level)
+the counts are given in the following table.
+
+========  ===========  ==============  =========
+Level     All modules  Control logic   Survivors
+========  ===========  ==============  =========
+dtp_quad  29 of 30     18 of 20        3
+dtp_top   28 of 30     19 of 20        3
+========  ===========  ==============  =========
+
+Both levels pass the bars. The six survivors are weaknesses of the testbench
+and stay open. No test written for them catches any, for the reasons below.
+
+2. Survivors
+============
+
+The survivors and the reason that no bench run sees them are given in the
+following table.
+
+===============================================  ==================================================
+Survivor                                         Why no bench run sees it
+===============================================  ==================================================
+dtp_quad 13: ``u_ctrl.last_init`` inverted       The partition's ``stat_busy`` then falls early in
+(rtl/dtp_quad_ctrl.sv:102)                       the init pass. The top reads ``stat_busy`` only in
+                                                 the sequencer's first-window condition, which is
+                                                 taken after the init pass has ended, so no top port
+                                                 changes.
+dtp_quad 93: ``write_valid_q`` stuck at 0 in     An event that meets a write of the same word is
+the collision term of ``u_bank0``                served by the third forwarding register, so only
+(rtl/dtp_bank.sv:55)                             an init or sweep write-back could differ, and no
+                                                 event meets one of those.
+dtp_quad 99: ``&gap_count`` stuck at 0           ``gap_count`` is read only on the sweep's last
+(rtl/dtp_quad_ctrl.sv:114)                       write-back, which comes 1,073 cycles after
+                                                 ``seq_gap``, far below the saturation at 2,047.
+dtp_top 6: ``u_quad3.u_ctrl.gap_count[9]``       The netlist places this bit on the hold-at-2,047
+stuck at 0 (rtl/dtp_quad_ctrl.sv:115)            path, which no run reaches for the reason above.
+dtp_top 13: test enable of quadrant 2's clock    Quadrant 2's clock then keeps running while it is
+gate inverted (rtl/dtp_clock_gate.sv:12)         stopped. A stopped quadrant receives no events,
+                                                 ``seq_gap`` or ``seq_sweep``, so only its clock pin
+                                                 shows the fault.
+dtp_top 99: ``u_quad2.u_tracker.fetched_valid``  The register copies ``fetch_valid`` on every edge,
+never reset (rtl/dtp_tracker.sv:40)              and a core reset opens every quadrant gate for at
+                                                 least two edges before the next stage leaves
+                                                 reset, so the stale value is gone. Only a reset
+                                                 with the clock stopped, which needs test mode with
+                                                 scan_clk running, could show it.
+===============================================  ==================================================
+
+3. What was tried
+=================
+
+A check in the testbench that counted ``stat_busy`` cycles at each
+partition caught dtp_quad 13 (6,746 busy cycles per quadrant in the workload
+run, 7 with the mutant). It reads the partition's pin inside the design,
+and sign-off rejects any reference from the bench into the design
+(``bench/inside``). The top-level mutant runs also simulate a flattened copy
+with generated net names, where the partition instances no longer exist. The
+check was therefore not kept. A check on quadrant 2's clock pin, for
+dtp_top 13, would meet the same two limits, and was not written.
+
+For dtp_quad 93, traffic that sent events for one pixel per queue 1 to about
+12 cycles apart was added. It made an event meet a pending write of the same
+word 56 times in ``u_quad0.u_bank0``, and every run still passed with the
+mutant. The change was not kept, since it caught nothing.
+
+dtp_quad 99, dtp_top 6 and dtp_top 99 were studied on the RTL and the
+netlist only. No stimulus within the bench's time limit was found to reach
+them.
+
+A bench of the partition's own ports could observe ``stat_busy``. The
+partition is signed off with the top's bench, and sign-off does not count an
+extra bench at a release, so this was not built.
+
+The bench's ten runs took 1.96 s of simulation on the RTL. ``bench``,
+``gatesim`` and ``coverage`` passed at both levels, and ``make
+stops-netlist`` and ``make four-state`` passed, on the unchanged bench.

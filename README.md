@@ -26,7 +26,8 @@ both levels from synthesis to GDS in 2 h 5 min and gave SIGNOFF PASS for
 every bad case passed, and `signoff/pending` is empty. `signoff run --release`
 then passed at both levels, and `make handoff` packed the hand-off set. Later
 commits change only records, documents and checks outside `make signoff`
-(the decks' report path). The release is recorded in
+(the decks' report path). Commit `72378a0` carries the tag `v1.0`. The
+release is recorded in
 [runs/release.rst](runs/release.rst), and the earlier sign-off runs in
 [runs/signoff_runs.rst](runs/signoff_runs.rst).
 
@@ -75,8 +76,10 @@ within 0.03 ns of flat timing on the paths out of a partition, the kit's
 stricter antenna deck, the hand-off set (`make handoff`), and release 1.0.
 
 Open: three mutants survive the testbench at each level, although the
-`mutants` check passes its bars. Each is a weakness of the testbench and is
-listed in the release record. The kit's density rules are not met without
+`mutants` check passes its bars. Each is a weakness of the testbench. Four
+change no port of the top in any state that the bench reaches, and two show
+only at a partition pin, which the bench may not read
+([runs/mutants.rst](runs/mutants.rst)). The kit's density rules are not met without
 metal fill, which the block leaves to the chip
 ([runs/decks.rst](runs/decks.rst)). The typical corner is not timed flat.
 The top synthesizes to 17,364 cells against the estimate of 12,000 (review
