@@ -874,6 +874,12 @@ link_stop        link_clk stopped for several sub-frames, stream alignment
 A build with ``DTP_BINS`` set to 5 runs the workload against the model
 outside sign-off (``make bench-bins5``).
 
+A second bench drives one partition through its own ports
+(``tb/dtp_quad_tb.sv``). It runs an init pass and two sweeps, and checks
+``stat_busy``, the result timing of section 4.5 and ``stat_sweep_len``,
+which the top reads only in part. It counts toward the partition's coverage
+and mutant checks.
+
 Both levels are signed off by ``make signoff`` on a clean checkout. It builds
 both levels to GDS, runs the sign-off command on each, and then runs the
 project's own checks on the final netlists and parasitics: flat timing, flat

@@ -22,8 +22,9 @@ dtp_quad  29 of 30     18 of 20        3
 dtp_top   28 of 30     19 of 20        3
 ========  ===========  ==============  =========
 
-Both levels pass the bars. The six survivors are weaknesses of the testbench
-and stay open. No test written for them catches any, for the reasons below.
+Both levels pass the bars. The six survivors are weaknesses of the testbench.
+A bench of the partition's own ports, added after the release, catches
+dtp_quad 13 (section 3). The other five stay open, for the reasons below.
 
 2. Survivors
 ============
@@ -81,9 +82,29 @@ dtp_quad 99, dtp_top 6 and dtp_top 99 were studied on the RTL and the
 netlist only. No stimulus within the bench's time limit was found to reach
 them.
 
-A bench of the partition's own ports could observe ``stat_busy``. The
-partition is signed off with the top's bench, and sign-off does not count an
-extra bench at a release, so this was not built.
+A bench of the partition's own ports, ``tb/dtp_quad_tb.sv``, was then added
+to the partition's sign-off configuration as an extra bench. It runs an init
+pass and two sweeps through the partition's ports. It checks that
+``stat_busy`` stays high for the 512 cycles in which both banks write their
+1,024 words and falls within ``INIT_CYCLES`` (544), and that a sweep gives
+1,024 results of 0x0000 at ``RES_LATENCY`` + p cycles after ``seq_sweep``,
+keeps ``stat_busy`` high meanwhile and reports a sweep length of the drain
+plus 1,024 plus ``RES_LATENCY`` (1,073 for the drain of 32). With
+``last_init`` inverted by hand in a copy of the RTL, the bench failed from
+the third cycle of the init pass on (``stat_busy low 3 cycles into the init
+pass``). ``signoff run signoff/dtp_quad.toml --only bench,coverage,mutants``
+then gave the following counts.
+
+========  ===========  ==============  ===========================
+Bench     All modules  Control logic   Survivors
+========  ===========  ==============  ===========================
+Both      30 of 30     18 of 20        dtp_quad 93, dtp_quad 99
+========  ===========  ==============  ===========================
+
+Sign-off counts an extra bench in every run but a release, where the
+design's own bench binds (29 of 30 and 18 of 20 there, as in release 1.0).
+The partition bench is not part of release 1.0, whose sign-off ran before
+it was added.
 
 The bench's ten runs took 1.96 s of simulation on the RTL. ``bench``,
 ``gatesim`` and ``coverage`` passed at both levels, and ``make

@@ -85,3 +85,14 @@ reason = "the partition has no reset synchronizer or clock mux for test mode to 
 module = "dtp_tracker"
 text   = ["(totals_miss == 3'd7)"]
 reason = "a stored miss count is 0 or below LOSS_COUNT, so at most 6, and no word that the sweep reads holds 7"
+
+# ------------------------------------------------------------------
+# Partition bench
+# ------------------------------------------------------------------
+
+# The top's bench cannot see stat_busy, which the top reads only after the
+# init pass has ended, so a bench on the partition's own ports times it.
+[[extra_bench]]
+top      = "dtp_quad_tb"
+files    = ["tb/dtp_quad_tb.sv"]
+plusargs = ["+test=init_sweep"]

@@ -20,16 +20,16 @@ SRAMs at its south end.*
 ## Status of release 1.0
 
 Release 1.0 is built from commit `72378a0`. Run R4, one `make signoff` on a
-clean checkout of that commit with `build/` linked to an empty folder, rebuilt
-both levels from synthesis to GDS in 2 h 5 min and gave SIGNOFF PASS for
-`dtp_quad` (30 checks) and `dtp_top` (31 checks). Every project check and
-every bad case passed, and `signoff/pending` is empty. `signoff run --release`
-then passed at both levels, and `make handoff` packed the hand-off set. Later
-commits change only records, documents and checks outside `make signoff`
-(the decks' report path). Commit `72378a0` carries the tag `v1.0`. The
-release is recorded in
-[runs/release.rst](runs/release.rst), and the earlier sign-off runs in
-[runs/signoff_runs.rst](runs/signoff_runs.rst).
+clean checkout of that commit with `build/` linked to an empty folder,
+rebuilt both levels from synthesis to GDS in 2 h 5 min and gave SIGNOFF PASS
+for `dtp_quad` (30 checks) and `dtp_top` (31 checks). Every project check
+and every bad case passed, and `signoff/pending` is empty. `signoff run
+--release` then passed at both levels, and `make handoff` packed the
+hand-off set. Later commits add records and documents, fix the decks' report
+path, and add a bench of the partition's own ports to its sign-off
+configuration. Commit `72378a0` carries the tag `v1.0`. The release is
+recorded in [runs/release.rst](runs/release.rst), and the earlier sign-off
+runs in [runs/signoff_runs.rst](runs/signoff_runs.rst).
 
 ## Targets and results
 
@@ -75,10 +75,12 @@ parasitics, flat timing on joined parasitics with the partitions' views
 within 0.03 ns of flat timing on the paths out of a partition, the kit's
 stricter antenna deck, the hand-off set (`make handoff`), and release 1.0.
 
-Open: three mutants survive the testbench at each level, although the
-`mutants` check passes its bars. Each is a weakness of the testbench. Four
-change no port of the top in any state that the bench reaches, and two show
-only at a partition pin, which the bench may not read
+Open: in release 1.0 three mutants survive the testbench at each level,
+although the `mutants` check passes its bars. Each is a weakness of the
+testbench. Four change no port of the top in any state that the bench
+reaches, and two show only at a partition pin, which the top's bench may not
+read. A bench of the partition's own ports, added after the release, catches
+one of those two in every sign-off run but a release, so five stay open
 ([runs/mutants.rst](runs/mutants.rst)). The kit's density rules are not met without
 metal fill, which the block leaves to the chip
 ([runs/decks.rst](runs/decks.rst)). The typical corner is not timed flat.
