@@ -25,6 +25,7 @@ R2    53efcd6  Q10, T10          2 h 8 min   SIGNOFF PASS, 30    SIGNOFF FAIL,
                                                                  electrical
 R3    969850b  Q10, T11          1 h 21 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R4    72378a0  Q10, T11          2 h 5 min   SIGNOFF PASS, 30    SIGNOFF PASS, 31
+R5    421246c  Q10, T11          53 min      SIGNOFF PASS, 30    SIGNOFF PASS, 31
 ====  =======  ================  ==========  ==================  ==================
 
 R3 started from a copy of R2's build (``dtp_quad/`` and ``dtp_top/``), so
@@ -333,3 +334,15 @@ row (flat timing, met since R2). It rebuilt the partition Q10 and the top
 T11 byte for byte. Both levels passed sign-off, every project check and bad
 case passed, and the record check passed with no renewal. Its record, with
 the release sign-off and the hand-off set, is Release 1.0.
+
+9. Run R5
+=========
+
+R5 is a ``make signoff`` of commit 421246c, which adds the partition's own
+bench to its sign-off configuration after the release. Its clone's build
+folder was a copy of R4's ``dtp_quad/`` and ``dtp_top/``. No flow input
+changed, so make rebuilt nothing and ran only the two sign-off runs and the
+project's checks, in 53 min. Both levels passed sign-off, and the
+partition's mutant check, with the extra bench counted, caught 30 of 30 and
+18 of 20 (29 of 30 by the top's bench alone). Every project check and bad
+case passed, with the same lines as R4.

@@ -27,9 +27,11 @@ and every bad case passed, and `signoff/pending` is empty. `signoff run
 --release` then passed at both levels, and `make handoff` packed the
 hand-off set. Later commits add records and documents, fix the decks' report
 path, and add a bench of the partition's own ports to its sign-off
-configuration. Commit `72378a0` carries the tag `v1.0`. The release is
-recorded in [runs/release.rst](runs/release.rst), and the earlier sign-off
-runs in [runs/signoff_runs.rst](runs/signoff_runs.rst).
+configuration. Run R5, a `make signoff` of commit `421246c` on a copy of
+R4's build (nothing was rebuilt), again gave SIGNOFF PASS at both levels and
+passed every project check. Commit `72378a0` carries the tag `v1.0`. The
+release is recorded in [runs/release.rst](runs/release.rst), and the earlier
+sign-off runs in [runs/signoff_runs.rst](runs/signoff_runs.rst).
 
 ## Targets and results
 
