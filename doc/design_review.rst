@@ -135,3 +135,45 @@ S4    The configuration after a core reset alone was  serious   The committed co
       could become active.                                      before the first window (specification
                                                                 6.3).
 ====  ==============================================  ========  ===========================================  =====================  ========
+
+6. Queue entry clock gates
+==========================
+
+The change that puts each of the 128 queue entries behind a clock gate of
+its own (specification, sections 3.2, 9.8, 11.1 and 12) was reviewed before
+the RTL by a reviewer who had only the requirements, the specification and
+the change. The cases worked were a write to every entry position at each
+write pointer, four events to one queue in one cycle, a full queue, a
+quadrant stop and each reset in mid-traffic, scan shift and capture, and
+the enable path at the slow corner. The findings are listed in the following
+table.
+
+====  ==============================================  ========  ===========================================  =====================  ========
+Item  Failing case                                    Severity  Fix                                          Test or run            Result
+====  ==============================================  ========  ===========================================  =====================  ========
+G1    The slot was stated as the write pointer        serious   The write pointer wraps from 15 to 0, the    queue-writes unit      open
+      divided by 4 plus a carry. At write pointer               event of rank k goes to entry (write         simulation, all 64
+      13 with four events accepted, the fourth got              pointer + k) mod 16, and the slot is taken   pairs of write
+      slot 4, which no entry has, so it was counted             mod 4 (specification 3.2).                   pointer and rank
+      and never written.
+G2    The enable budget table of section 9.8 did not  minor     The table is widened, and the specification  docutils build of the  open
+      parse, so the budget was lost from the built              is read with docutils without a warning.     specification
+      document.
+G3    The enable budget left out the skew between     minor     The table carries both clock-side rows and   sign-off func setup    open
+      the lane register and the gate clock and the              leaves about 0.5 ns at worst                 at every corner, the
+      derate on the two clock branches, about 0.45              (specification 9.8).                         gates' GATE pins
+      ns of the stated 1 ns margin.
+G4    The match of the entry flops to the other       minor     The top's clock tree stage reports the       clock-insertion,       open
+      core_clk registers had no figure or check.                match, and the flat clock check gives the    entry flops as a
+      A branch 0.2 ns early takes 0.2 ns more from              entry flops' mean against the others         group
+      the enable path, and every clock row still                (specification 11.1).
+      passes.
+G5    Sections 7.1 and 9.8 disagreed with the         minor     Section 7.1 lists the entry gates and their  scan-shift on the      open
+      change on the entry gates' test enable and                test enable, and section 9.8 the lane        netlists of both
+      on the number of input stages.                            register stage.                              levels
+====  ==============================================  ========  ===========================================  =====================  ========
+
+The reviewer also noted that the rule that hangs an SRAM clock pin on a
+leaf did not exclude the gated leaves. None lies within reach of the FIFO
+SRAMs, and the top's clock tree stage now stops with an error if an SRAM
+clock pin lands on one.

@@ -118,6 +118,20 @@ four entries, and the k-th event for a queue in one cycle goes to bank
 empty, and its event goes to the partition port ``evt0_`` (bank 0) or
 ``evt1_`` (bank 1) of its quadrant.
 
+Each of the 128 queue entries is 21 plain flops behind a clock gate of its
+own (``dtp_clock_gate``). The gate is enabled only in the cycle in which
+its bank writes an event into that entry, so an entry holds its value
+without a hold mux and is clocked only when written. The write pointer is
+4 bits wide and wraps from 15 to 0, and the event of rank k in a cycle is
+written to entry (write pointer + k) mod 16. The enable of entry i of
+queue q is therefore the write of bank i mod 4 of that queue with slot
+i / 4, where the slot of bank b is the write pointer divided by 4, plus
+one where b lies below the write pointer mod 4, taken mod 4. The test enable of every entry gate is
+``scan_en``, so the gates are open in shift mode and the functional enables
+decide in capture. Entries hold no reset. An entry is read only after it has
+been written, and the read register takes whatever the read pointer selects
+while the queue is empty, as before.
+
 Each lane is judged in lane order, 0 first. The first rule that applies
 decides its fate, and the decision is made in the cycle in which the event is
 written to its queue.
@@ -403,10 +417,14 @@ link_clk    100 MHz    10           south  FIFO read port and stream output
 scan_clk    25 MHz     40           west   every register, in shift mode only
 ==========  =========  ===========  =====  ==========================================
 
+Inside the top, core_clk also reaches the 128 queue entries of the
+distributor through one clock gate each (section 3.2).
+
 The functional clocks are asynchronous to each other. There are two modes:
 ``func`` (test_mode = 0, scan_en = 0) and ``shift`` (test_mode = 1,
 scan_en = 1). In shift mode a clock mux at each domain's root selects
-scan_clk and every quadrant clock gate is held open by its test enable. At
+scan_clk, every quadrant clock gate is held open by ``test_mode`` and every
+queue entry gate by ``scan_en``. At
 the partition the clock port is ``core_clk``, and in shift mode the clock on
 it is named ``scan_clk``.
 
@@ -641,6 +659,43 @@ Setup, func, slow, flat            -               +0.482
 Hold, func, flat                   -               +0.078
 =================================  ==============  ==============
 
+9.8 Queue entry write enable
+----------------------------
+
+The enable of an entry gate is formed from the third lane register stage of
+``dtp_event_in``. The ``tdc_*`` ports' 3.9 ns input delay ends at the first
+stage, so it does not reach the enable path. The path runs through the
+queue decode, the accept rule and the bank write and slot decode to the
+gate's ``GATE`` pin. There it meets a clock that arrives earlier than at the
+entry's flops by the gate's own delay and the leaf buffer behind it, since
+the gate sits one level above its flops in the core_clk tree. The lane
+registers hang on the tap and the gates on the gate tap, so the skew
+between the two taps' registers and the derate on the two branches behind
+the centre buffer also count. The budget at the slow corner is given in
+the following table.
+
+==========================================================  ==========
+Item                                                        Time (ns)
+==========================================================  ==========
+Period                                                      8.695
+Setup uncertainty                                           -0.261
+Gate clock ahead of the entry flops (gate and leaf buffer)  -0.45
+Lane register late against the entry flops' mean            -0.30
+Derate of 5% on the two clock branches behind the centre    -0.15
+Gate setup on ``GATE``, 0.5 ns data slew                    -0.25
+Late derate of 5% on the data path                          -0.34
+Left for clock-to-output and logic from the lane register   6.94
+==========================================================  ==========
+
+The same logic took 6.4 ns to the select of the hold muxes in run T11,
+including a buffer tree to 21 mux selects per enable. An entry enable loads
+one gate, so the path keeps about 0.5 ns at worst. The gate is a latch that
+is open while its clock is low, so the enable needs no hold margin beyond
+the flops' (gate hold on ``GATE`` is below 0.1 ns at the fast corner, and
+the gate clock still leads). Sign-off times these paths as the gate's setup
+and hold checks in func mode at every corner. In shift mode ``scan_en``
+holds every gate open and no enable path is timed.
+
 10. Floorplan
 =============
 
@@ -744,10 +799,22 @@ pin, carry it down the spine to the core clock mux beside the die centre.
 Behind the mux a centre buffer drives two arm buffers and the tap of the
 top's own tree. Each arm buffer stands between a pair of quadrant clock
 gates, and each gate is placed 12 um from its partition's ``core_clk`` pin.
-The tree builder is given only the tap, hclk and link_clk nets, so the trunk
-and the H stay as placed. Its leaf clusters stop at 7 sinks, one under
+The tree builder is given only the taps, the entry gates' outputs, hclk and
+link_clk, so the trunk and the H stay as placed. Its leaf clusters stop at 7 sinks, one under
 Liberty's fanout limit of 8, so that an SRAM clock pin can join a leaf. The
 partition's tree has clusters of 8.
+
+The 128 queue entry gates are placed at the centre of their own entry's 21
+flops once the flops are placed. Their clock pins are taken off the tap net
+and given a gate tap of their own, a ``sg13g2_buf_16`` beside the tap that
+the centre buffer also drives. The tree builder is given the gate tap and
+each gate's output net as well, so every gate drives its flops through
+leaf buffers of at most 7 sinks. The tree builder does not balance a gated
+branch against the free ones, so delay cells at whichever tap arrives
+first bring the entry flops' mean arrival to within 0.05 ns of the other
+core_clk registers' mean, before the top is matched to the partitions. The
+gated flops then count among the top's registers in every clock figure,
+and the entry flops stay within the top's 0.3 ns share of the skew.
 
 The tree builder gives macros a tree of their own, balanced apart from the
 registers. At both levels the SRAM clock pins are therefore taken off before
@@ -758,7 +825,7 @@ that SRAM port.
 
 The top's registers are matched to the partitions' insertion, which is the
 arrival at the partition pin plus the ``max_clock_tree_path`` of the
-partition's slow timing view. Delay cells at the tap, or at both arms when
+partition's slow timing view. Delay cells at both taps, or at both arms when
 the top is late, close the two to within 0.05 ns.
 
 hclk and link_clk have small trees of their own at the register block and at
@@ -827,7 +894,11 @@ and one link_clk chain. The partition's floorplan check holds each of its
 chains to 1,200 flops.
 
 In shift mode every domain runs on scan_clk through its root mux, with the
-trees balanced as in section 11.1, and every quadrant clock gate is open.
+trees balanced as in section 11.1. Every quadrant clock gate is open by
+``test_mode`` and every queue entry gate by ``scan_en``, so the 2,688 entry
+flops shift like any other core_clk flop and are stitched into the six
+core_clk chains. In capture the entry gates follow their functional
+enables.
 ``make scan-shift`` shifts 256 bits through each of the 16 chains of the
 final netlists of both levels.
 
