@@ -5,6 +5,7 @@
 module dtp_distributor (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   lane_valid,
   input  logic [47:0]  lane_pixel,
   input  logic [47:0]  lane_time,
@@ -142,15 +143,33 @@ module dtp_distributor (
     end
   end
 
+  // Entry i of a queue belongs to bank i mod 4, slot i / 4
+  logic [QUEUES*DEPTH-1:0]            entry_write;
+  logic [QUEUES*DEPTH-1:0]            entry_clk;
   logic [QUEUES*DEPTH-1:0][ENTRY-1:0] entry;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (bank_write[BANKS*q + i % BANKS] && bank_slot[BANKS*q + i % BANKS] == 2'(i / BANKS)) begin
-          entry[DEPTH*q + i] <= bank_data[BANKS*q + i % BANKS];
-        end
+        entry_write[DEPTH*q + i] = bank_write[BANKS*q + i % BANKS] && bank_slot[BANKS*q + i % BANKS] == 2'(i / BANKS);
       end
+    end
+  end
+
+  // Each entry is clocked only in the cycle in which it is written, so its
+  // flops need no hold mux. Shift mode opens every gate.
+  for (genvar e = 0; e < QUEUES*DEPTH; e++) begin : g_entry
+    localparam int BANK = BANKS*(e / DEPTH) + (e % DEPTH) % BANKS;
+
+    dtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry[e] <= bank_data[BANK];
     end
   end
 

@@ -225,6 +225,7 @@ module dtp_top (
   dtp_distributor u_distributor (
     .clk             (core_clk_root),
     .rst_n           (core_rst_n_sync),
+    .scan_en         (scan_en),
     .lane_valid      (lane_valid),
     .lane_pixel      (lane_pixel),
     .lane_time       (lane_time),
