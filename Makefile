@@ -336,7 +336,7 @@ bench-bins5:
 
 # The steps that CI runs, in order
 CI_STEPS := top-function quad-function bench-bins5 four-state four-state-bad quad-place quad-check quad-check-bad quad-early top-early \
-            top-check top-check-bad
+            queue-gates queue-gates-bad top-check top-check-bad
 
 ci-steps:
 	@echo $(CI_STEPS)

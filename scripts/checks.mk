@@ -11,7 +11,7 @@ KIT_MODELS := $(SRAM_MODEL)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL)/RM_I
 
 .PHONY: four-state four-state-bad quad-utilization quad-utilization-bad
 .PHONY: flat-timing flat-timing-bad clock-insertion clock-insertion-bad scan-shift scan-shift-bad
-.PHONY: stops-netlist stops-netlist-bad
+.PHONY: stops-netlist stops-netlist-bad queue-gates queue-gates-bad
 
 # ------------------------------------------------------------------
 # Four-state simulation of the top RTL
@@ -98,11 +98,15 @@ $(FLAT)/parasitics_%.spef: scripts/join_spef.py FORCE
 	mkdir -p $(@D)
 	python3 scripts/join_spef.py $(TOP_PARASITICS)_$*.spef $(QUAD_PARASITICS)_$*.spef $@ | tee $(FLAT)/join_$*.log
 
-FLAT_PARASITICS := $(FLAT)/parasitics_slow.spef $(FLAT)/parasitics_fast.spef
+# Flat timing covers every corner, the clock checks and the boundary table
+# the slow and fast ones
+FLAT_CORNERS         := slow typ fast
+FLAT_PARASITICS      := $(FLAT_CORNERS:%=$(FLAT)/parasitics_%.spef)
+SLOW_FAST_PARASITICS := $(FLAT)/parasitics_slow.spef $(FLAT)/parasitics_fast.spef
 
 flat-parasitics: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl
 	failed=0; \
-	for corner in slow fast; do \
+	for corner in $(FLAT_CORNERS); do \
 	    $(call flat_env,func,$$corner) $(call flat_session,flat_open,$(FLAT)/annotation_$$corner.log,flat parasitics $$corner); \
 	    grep "^unannotated" $(FLAT)/annotation_$$corner.log || true; \
 	done; \
@@ -131,13 +135,13 @@ flat-parasitics-case:
 flat-timing: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl $(FLAT)/uncertainty_shift.tcl
 	failed=0; \
 	for mode in func shift; do \
-	    for corner in slow fast; do \
+	    for corner in $(FLAT_CORNERS); do \
 	        $(call flat_env,$$mode,$$corner) $(call flat_session,flat_timing,$(FLAT)/timing_$${mode}_$$corner.log,flat timing $$mode $$corner); \
 	    done; \
 	done; \
 	test $$failed -eq 0
 
-clock-insertion: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl
+clock-insertion: $(SLOW_FAST_PARASITICS) $(FLAT)/uncertainty_func.tcl
 	failed=0; \
 	for corner in slow fast; do \
 	    $(call flat_env,func,$$corner) $(CLOCK_LIMITS) $(call flat_session,clock_insertion,$(FLAT)/clock_$$corner.log,clock insertion $$corner); \
@@ -160,7 +164,7 @@ clock-insertion-bad: $(FLAT)/parasitics_slow.spef $(FLAT)/uncertainty_func.tcl
 # a clock that reaches no sink
 SUMMARY_CLOCKS := func:core_clk,hclk,link_clk shift:scan_clk
 
-clock-summary: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl $(FLAT)/uncertainty_shift.tcl
+clock-summary: $(SLOW_FAST_PARASITICS) $(FLAT)/uncertainty_func.tcl $(FLAT)/uncertainty_shift.tcl
 	failed=0; \
 	for entry in $(SUMMARY_CLOCKS); do \
 	    mode=$${entry%%:*}; \
@@ -174,7 +178,7 @@ clock-summary: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl $(FLAT)/uncertain
 
 # Worst paths at the partition pins, first through the partition's timing
 # view with the top's own parasitics, then flat through the same pins
-boundary-paths: $(FLAT_PARASITICS) $(FLAT)/uncertainty_func.tcl
+boundary-paths: $(SLOW_FAST_PARASITICS) $(FLAT)/uncertainty_func.tcl
 	failed=0; \
 	for corner in slow fast; do \
 	    view=$(FLAT)/boundary_view_$$corner; \
@@ -271,15 +275,40 @@ stops-netlist-bad:
 	@echo "partition without sweeps caught"
 
 # ------------------------------------------------------------------
+# Queue entry gates of the top netlist
+# ------------------------------------------------------------------
+
+# The synthesized netlist by default. Sign-off runs the check on the final
+# netlist, where clock buffers sit between each gate and its flops.
+GATES_NETLIST ?= $(TOP)/synth.v
+GATES_BAD     := $(CHECKS)/queue_gates_bad
+
+queue-gates:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_queue_gates.py $(GATES_NETLIST) | tee $(CHECKS)/queue_gates.log
+
+# Entry 37 on the root clock and a hold mux on the first bit of entry 5
+queue-gates-bad:
+	mkdir -p $(GATES_BAD)
+	python3 tests/cases/queue_gates_bad.py $(GATES_NETLIST) $(GATES_BAD)/dtp_top_bad.v > $(GATES_BAD)/check.log
+	! python3 scripts/check_queue_gates.py $(GATES_BAD)/dtp_top_bad.v >> $(GATES_BAD)/check.log 2>&1
+	grep "^FAIL queue gates: 127 of 128 entry gates, missing g_entry\[37\]$$" $(GATES_BAD)/check.log
+	grep "^FAIL queue gates: 21 entry flops clocked from no entry gate: u_distributor.entry\[777\]" $(GATES_BAD)/check.log
+	grep "^FAIL queue gates: hold mux on 1 entry flop: u_distributor.entry\[105\].*queue_hold_mux" $(GATES_BAD)/check.log
+	@echo "missing gate and hold mux caught"
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
 # Each check, then the bad case that it must fail on
 SIGNOFF_CHECKS := flat-parasitics flat-parasitics-bad flat-timing flat-timing-bad clock-insertion clock-insertion-bad \
                   quad-utilization quad-utilization-bad four-state four-state-bad scan-shift scan-shift-bad \
-                  stops-netlist stops-netlist-bad
+                  stops-netlist stops-netlist-bad queue-gates queue-gates-bad
 
 .PHONY: signoff
+
+signoff: export GATES_NETLIST = $(TOP_NETLIST)
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks. Every step runs, and the last line counts them.

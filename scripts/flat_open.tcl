@@ -8,6 +8,7 @@ set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # Cells and SRAMs of the corner
 set liberty {
     slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C   RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C}
 }
 lassign [dict get $liberty $corner] cells sram
