@@ -335,7 +335,8 @@ bench-bins5:
 	! grep -q "BENCH FAIL" $(BINS5)/run.log
 
 # The steps that CI runs, in order
-CI_STEPS := top-function quad-function bench-bins5 four-state four-state-bad quad-place quad-check quad-check-bad quad-early top-early \
+CI_STEPS := top-function quad-function bench-bins5 four-state four-state-bad queue-writes queue-writes-bad \
+            quad-place quad-check quad-check-bad quad-early top-early \
             queue-gates queue-gates-bad top-check top-check-bad
 
 ci-steps:

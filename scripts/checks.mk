@@ -12,6 +12,7 @@ KIT_MODELS := $(SRAM_MODEL)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL)/RM_I
 .PHONY: four-state four-state-bad quad-utilization quad-utilization-bad
 .PHONY: flat-timing flat-timing-bad clock-insertion clock-insertion-bad scan-shift scan-shift-bad
 .PHONY: stops-netlist stops-netlist-bad queue-gates queue-gates-bad
+.PHONY: queue-writes queue-writes-bad
 
 # ------------------------------------------------------------------
 # Four-state simulation of the top RTL
@@ -37,6 +38,32 @@ four-state-bad:
 	    FOUR_STATE_RTL="$(addprefix $(CHECKS)/four_state_bad/,$(dtp_top_RTL))" > $(CHECKS)/four_state_bad.log 2>&1
 	grep -q "^FAIL four-state: [1-9][0-9]* of" $(CHECKS)/four_state_bad/run.log
 	@echo "unknown outputs caught"
+
+# ------------------------------------------------------------------
+# Bank queue writes of the distributor alone
+# ------------------------------------------------------------------
+
+QUEUE_WRITES_FILES := rtl/dtp_pkg.sv rtl/dtp_clock_gate.sv rtl/dtp_counter.sv rtl/dtp_distributor.sv
+QUEUE_WRITES_RTL   ?= $(QUEUE_WRITES_FILES)
+QUEUE_WRITES_OUT   ?= $(CHECKS)/queue_writes
+
+queue-writes:
+	mkdir -p $(QUEUE_WRITES_OUT)
+	iverilog -g2012 -o $(QUEUE_WRITES_OUT)/bench.vvp -s queue_write_tb $(QUEUE_WRITES_RTL) \
+	    $(CELL_MODEL)/sg13g2_stdcell.v $(CELL_MODEL)/sg13g2_udp.v scripts/queue_write_tb.sv > $(QUEUE_WRITES_OUT)/build.log 2>&1
+	timeout 300 vvp -n $(QUEUE_WRITES_OUT)/bench.vvp | tee $(QUEUE_WRITES_OUT)/run.log
+	grep -q "^PASS queue writes" $(QUEUE_WRITES_OUT)/run.log
+
+# Entry slots summed in three bits, so writes past entry 15 open no gate
+queue-writes-bad:
+	rm -rf $(CHECKS)/queue_writes_bad
+	mkdir -p $(CHECKS)/queue_writes_bad
+	cp --parents $(QUEUE_WRITES_FILES) $(CHECKS)/queue_writes_bad
+	patch -s -d $(CHECKS)/queue_writes_bad -p1 < tests/cases/queue_writes_bad.patch
+	! $(MAKE) --no-print-directory queue-writes QUEUE_WRITES_OUT=$(CHECKS)/queue_writes_bad \
+	    QUEUE_WRITES_RTL="$(addprefix $(CHECKS)/queue_writes_bad/,$(QUEUE_WRITES_FILES))" > $(CHECKS)/queue_writes_bad.log 2>&1
+	grep "^FAIL queue writes: [1-9][0-9]* gate" $(CHECKS)/queue_writes_bad/run.log
+	@echo "unwrapped entry slot caught"
 
 # ------------------------------------------------------------------
 # Partition utilization
