@@ -239,8 +239,10 @@ $(TOP)/groute.odb: $(TOP)/groute.stamp
 	$(call level_env,dtp_top) $(TOP_ADJUST) CLOCK_TREE=1 FROM=$(TOP)/diodes.odb $(OPENROAD) flow/groute.tcl 2>&1 | tee $(@D)/groute.log
 
 # Detailed route
-# Four threads while the partition's own runs share the machine
-TOP_ROUTE_THREADS ?= 4
+# Eight threads, as for the partition, since the two levels are built one
+# after the other. The thread count is pinned, because routing repeats
+# exactly only at a fixed count.
+TOP_ROUTE_THREADS := 8
 
 $(TOP)/route.stamp: $(TOP)/groute.odb flow/route.tcl flow/route_steps.tcl $(TOP_FLOW)
 $(TOP)/routed.odb: $(TOP)/route.stamp

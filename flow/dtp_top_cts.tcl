@@ -153,6 +153,25 @@ foreach inst [$block getInsts] {
 }
 puts "fifo read data: [dict size $moved] cells moved to their SRAM pins"
 
+# Queue entry gates beside their flops
+# Each gate moves to the centre of the flops that it clocks, so that its
+# branch stays short. The legalizer finds it a site at the end.
+set entry_gates {}
+foreach inst [$block getInsts] {
+    if {![string match u_distributor.g_entry* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set sum_x 0
+    set sum_y 0
+    set flops [input_loads [[$inst findITerm GCLK] getNet]]
+    foreach iterm $flops {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    place_at $inst [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+    lappend entry_gates $inst
+}
+puts "entry gates: [llength $entry_gates] placed beside their flops"
+
 # SRAM clock pins off the tree
 source flow/sram_clocks.tcl
 set sram_clocks [detach_sram_clocks]
@@ -208,14 +227,19 @@ foreach side {west east} pair {{0 2} {1 3}} {
     lappend arms [insert_cell $gates sg13g2_buf_16 clock_arm_$side $arm_x $centre_y]
 }
 
-# Every register on the tap net
+# Every register on the tap net, and the entry gates on a tap of their own
 set loads {}
+set gate_loads {}
 foreach iterm [input_loads $centre_net] {
-    if {[$iterm getInst] ni $arms} {
+    if {[$iterm getInst] in $entry_gates} {
+        lappend gate_loads $iterm
+    } elseif {[$iterm getInst] ni $arms} {
         lappend loads $iterm
     }
 }
 set tap [insert_cell $loads sg13g2_buf_16 clock_tap $centre_x [expr {$centre_y - 20 * $micron}]]
+set gate_tap [insert_cell $gate_loads sg13g2_buf_16 clock_gate_tap [expr {$centre_x + 20 * $micron}] [expr {$centre_y - 20 * $micron}]]
+set gated_nets [lmap gate $entry_gates {[[$gate findITerm GCLK] getNet] getName}]
 
 # ------------------------------------------------------------------
 # Leaf trees
@@ -223,8 +247,9 @@ set tap [insert_cell $loads sg13g2_buf_16 clock_tap $centre_x [expr {$centre_y -
 
 # Liberty's fanout limit of 8 holds on clock nets too. Leaf clusters stop at
 # 7 sinks, so that an SRAM clock pin can join a leaf later. Only the tap
-# nets are built, so the trunk and the H stay as placed.
-clock_tree_synthesis -clk_nets {clock_tap_clk hclk_root link_clk_root} \
+# nets and the gated branches are built, so the trunk and the H stay as
+# placed.
+clock_tree_synthesis -clk_nets [join [list clock_tap_clk clock_gate_tap_clk {*}$gated_nets hclk_root link_clk_root]] \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter $::env(CTS_DIAMETER) \
     -distance_between_buffers $::env(CTS_DISTANCE) -repair_clock_nets
@@ -239,6 +264,13 @@ estimate_parasitics -placement
 
 # SRAM clock pins onto the leaves, each within 300 um
 attach_sram_clocks $sram_clocks 300
+foreach iterm $sram_clocks {
+    foreach load [[$iterm getNet] getITerms] {
+        if {[string match u_distributor.entry* [[$load getInst] getName]]} {
+            error "[[$iterm getInst] getName] [[$iterm getMTerm] getName] hangs on a gated entry leaf"
+        }
+    }
+}
 
 # ------------------------------------------------------------------
 # Match to the partitions
@@ -315,15 +347,43 @@ proc delay_to_match {label lead_command pins_command} {
     }
 }
 
-# The tap is delayed when the top's leaves are early, both arms when late
+# Entry flops against the other core_clk registers
+# The tree builder leaves each gated branch unbalanced, so the earlier of
+# the two taps is delayed.
+proc gate_lead {} {
+    set gated {}
+    set free {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        if {[string match u_distributor.entry* [get_full_name [$pin instance]]]} {
+            lappend gated [dict get $corners slow]
+        } else {
+            lappend free [dict get $corners slow]
+        }
+    }
+    set free_mean  [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    set gated_mean [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
+    puts [format "gates: %d entry flops at %.3f ns, %d other registers at %.3f ns" \
+        [llength $gated] [expr {$gated_mean * 1e9}] [llength $free] [expr {$free_mean * 1e9}]]
+    return [expr {$free_mean - $gated_mean}]
+}
+proc gate_pins {lead} {
+    return [list [[expr {$lead > 0 ? $::gate_tap : $::tap}] findITerm A]]
+}
+delay_to_match gates gate_lead gate_pins
+
+# Both taps are delayed when the top's leaves are early, both arms when late
 proc partition_lead {} {
     return [expr {[partition_mean $::inside] - [top_mean]}]
 }
 proc match_pins {lead} {
-    set loads [expr {$lead > 0 ? [list $::tap] : $::arms}]
+    set loads [expr {$lead > 0 ? [list $::tap $::gate_tap] : $::arms}]
     return [lmap load $loads {$load findITerm A}]
 }
 delay_to_match match partition_lead match_pins
+
+# The two taps drive unequal loads, so the match can part them again
+delay_to_match gates gate_lead gate_pins
+puts [format "match: lead %.3f ns at the end" [expr {[partition_lead] * 1e9}]]
 
 # ------------------------------------------------------------------
 # Shift-mode balance
@@ -351,6 +411,8 @@ proc tree_sinks {net} {
             set master [[[$iterm getInst] getMaster] getName]
             if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 lappend nets [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[$iterm getInst] in $::entry_gates} {
+                lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
             } elseif {![string match *lgcp* $master] && $master ne "sg13g2_antennanp"} {
                 lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             }
@@ -391,9 +453,9 @@ estimate_parasitics -placement
 
 # SRAM input hold (about 1 ns at the slow corner) takes delay cells. The
 # setup margin is wider than the partition's, because the FIFO's stream
-# controls fan out along both SRAMs on weak cells, and routed wires took
-# 0.25 ns more from them than the estimate.
-repair_timing -setup -setup_margin 0.3
+# controls fan out along both SRAMs on weak cells, and global routing took
+# up to 0.5 ns more from them than the estimate.
+repair_timing -setup -setup_margin 0.6
 repair_timing -hold -hold_margin 0.15
 repair_design -slew_margin 20
 
