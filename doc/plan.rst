@@ -617,7 +617,7 @@ stages take away. The margins are given in the following table.
 Stage                  Setup (ns)    Hold (ns)  Electrical
 =====================  ============  =========  ================================
 Clock tree, partition  0.1           0.15       slew 20%
-Clock tree, top        0.3           0.15       slew 20%
+Clock tree, top        0.6           0.15       slew 20%
 Global route           none          0.03       slew 20%, capacitance 45%
 ECO                    0.05 (func)   0.05       none, met before the stage
 =====================  ============  =========  ================================
@@ -626,7 +626,8 @@ The clock tree's hold margin covers the routed wires, which slow the tree
 more than the short paths into the SRAM inputs (-0.129 ns at global route
 with 0.05 ns, run Q4). The top's setup margin is wider, because the FIFO's
 stream controls fan out along both SRAMs on weak cells and their routed
-wires took 0.25 ns more than the estimate (run T7). The capacitance margin
+wires took 0.25 ns more than the estimate (run T7), and up to 0.50 ns at
+global route once the distributor shrank (run T12). The capacitance margin
 covers the long read-data nets, which extraction read at 1.6 times the
 estimate (run Q6), and sign-off's 12% at the slow corner. Slew is repaired
 again behind the hold delay cells, whose edges are slow, so that none drives
@@ -799,18 +800,20 @@ pin, carry it down the spine to the core clock mux beside the die centre.
 Behind the mux a centre buffer drives two arm buffers and the tap of the
 top's own tree. Each arm buffer stands between a pair of quadrant clock
 gates, and each gate is placed 12 um from its partition's ``core_clk`` pin.
-The tree builder is given only the taps, the entry gates' outputs, hclk and
-link_clk, so the trunk and the H stay as placed. Its leaf clusters stop at 7 sinks, one under
+The tree builder is given only the two taps, hclk and link_clk, so the
+trunk, the H and the gated branches stay as placed. Its leaf clusters stop at 7 sinks, one under
 Liberty's fanout limit of 8, so that an SRAM clock pin can join a leaf. The
 partition's tree has clusters of 8.
 
 The 128 queue entry gates are placed at the centre of their own entry's 21
 flops once the flops are placed. Their clock pins are taken off the tap net
 and given a gate tap of their own, a ``sg13g2_buf_16`` beside the tap that
-the centre buffer also drives. The tree builder is given the gate tap and
-each gate's output net as well, so every gate drives its flops through
-leaf buffers of at most 7 sinks. The tree builder does not balance a gated
-branch against the free ones, so delay cells at whichever tap arrives
+the centre buffer also drives. The tree builder is given the gate tap as
+well. Each gate drives its entry's flops through three ``sg13g2_buf_4``,
+each at the centre of a third of the flops taken along x, where an entry's
+bits lie apart. The tree builder would give each gated net a root buffer
+and dummy loads of its own. It does not balance a gated branch against the
+free ones either, so delay cells at whichever tap arrives
 first bring the entry flops' mean arrival to within 0.05 ns of the other
 core_clk registers' mean, before the top is matched to the partitions. The
 gated flops then count among the top's registers in every clock figure,
@@ -886,7 +889,9 @@ Limit on the drop                  2.0%            1.0%
 
 Scan flops replace every flop before the power grid is built, and the chains
 are stitched after placement in placement order, row by row from the south,
-with each domain's flops split evenly among its chains. Chains stay inside
+with each domain's flops split evenly among its chains. The flops behind
+one queue entry gate follow each other in a chain, so that few chain links
+join two clock branches, whose skew would need hold buffers. Chains stay inside
 one clock domain, so no chain needs a lockup latch, and no chain ends on a
 synchronizer's first stage. Each partition has two chains, brought to
 top-level ports directly. The top has six core_clk chains, one hclk chain

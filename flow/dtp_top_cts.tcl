@@ -239,7 +239,27 @@ foreach iterm [input_loads $centre_net] {
 }
 set tap [insert_cell $loads sg13g2_buf_16 clock_tap $centre_x [expr {$centre_y - 20 * $micron}]]
 set gate_tap [insert_cell $gate_loads sg13g2_buf_16 clock_gate_tap [expr {$centre_x + 20 * $micron}] [expr {$centre_y - 20 * $micron}]]
-set gated_nets [lmap gate $entry_gates {[[$gate findITerm GCLK] getNet] getName}]
+
+# Gated branches
+# Each gate drives its entry's flops through three buffers, a third of the
+# flops each, split along x, where an entry's bits lie apart. The tree
+# builder would give every branch a root buffer and dummy loads as well.
+set branch 0
+foreach gate $entry_gates {
+    set flops [lmap iterm [input_loads [[$gate findITerm GCLK] getNet]] {
+        list $iterm {*}[[$iterm getInst] getLocation]
+    }]
+    set flops [lsort -integer -index 1 $flops]
+    set size [expr {([llength $flops] + 2) / 3}]
+    for {set first 0} {$first < [llength $flops]} {incr first $size} {
+        set group [lrange $flops $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 2}]] / [llength $group]}]
+        insert_cell [lmap flop $group {lindex $flop 0}] sg13g2_buf_4 clock_entry_$branch $x $y
+        incr branch
+    }
+}
+puts "entry gates: $branch branch buffers"
 
 # ------------------------------------------------------------------
 # Leaf trees
@@ -247,9 +267,9 @@ set gated_nets [lmap gate $entry_gates {[[$gate findITerm GCLK] getNet] getName}
 
 # Liberty's fanout limit of 8 holds on clock nets too. Leaf clusters stop at
 # 7 sinks, so that an SRAM clock pin can join a leaf later. Only the tap
-# nets and the gated branches are built, so the trunk and the H stay as
+# nets are built, so the trunk, the H and the gated branches stay as
 # placed.
-clock_tree_synthesis -clk_nets [join [list clock_tap_clk clock_gate_tap_clk {*}$gated_nets hclk_root link_clk_root]] \
+clock_tree_synthesis -clk_nets {clock_tap_clk clock_gate_tap_clk hclk_root link_clk_root} \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter $::env(CTS_DIAMETER) \
     -distance_between_buffers $::env(CTS_DISTANCE) -repair_clock_nets

@@ -22,6 +22,18 @@ foreach {clock count} $::env(SCAN_PLAN) {
     }
     set flops [lsort -integer -index 1 $flops]
     set flops [lmap flop [lsort -integer -index 0 $flops] {lindex $flop 2}]
+
+    # Flops behind one clock gate follow each other, branch by branch in
+    # the order met, since a link between two gated branches needs hold
+    # buffers for their skew
+    set branches {}
+    foreach flop $flops {
+        set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+        set branch [expr {$driver ne "NULL" && [string match *lgcp* [[[$driver getInst] getMaster] getName]]
+                          ? [[$driver getInst] getName] : ""}]
+        dict lappend branches $branch $flop
+    }
+    set flops [concat {*}[dict values $branches]]
     set total [llength $flops]
     if {$total == 0} {
         error "no scan flops clocked by $clock"
