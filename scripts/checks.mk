@@ -10,7 +10,7 @@ KIT_MODELS := $(SRAM_MODEL)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL)/RM_I
               $(CELL_MODEL)/sg13g2_stdcell.v $(CELL_MODEL)/sg13g2_udp.v
 
 .PHONY: four-state four-state-bad quad-utilization quad-utilization-bad
-.PHONY: flat-timing flat-timing-bad clock-insertion clock-insertion-bad scan-shift scan-shift-bad
+.PHONY: flat-timing flat-timing-bad clock-insertion clock-insertion-bad clock-insertion-gated-bad scan-shift scan-shift-bad
 .PHONY: stops-netlist stops-netlist-bad queue-gates queue-gates-bad
 .PHONY: queue-writes queue-writes-bad
 
@@ -112,7 +112,7 @@ flat_session = $(FLAT_STA) scripts/$(1).tcl > $(2) 2>&1 || { failed=1; grep -q "
                    echo "FAIL $(3): stopped, $$(grep -m1 "^Error" $(2) || echo "no error") in $(2)"; }; \
                grep "^PASS\|^FAIL" $(2) || { echo "FAIL $(3): no verdict in $(2)"; failed=1; }
 
-CLOCK_LIMITS := INSERTION_NS=5.1 SKEW_NS=0.8 SRAM_NS=0.1
+CLOCK_LIMITS := INSERTION_NS=5.1 SKEW_NS=0.8 SRAM_NS=0.1 GATED_NS=0.1
 
 $(FLAT)/uncertainty_%.tcl: signoff/dtp_top.limits.toml scripts/locked_uncertainty.py FORCE
 	mkdir -p $(@D)
@@ -186,6 +186,12 @@ clock-insertion-bad: $(FLAT)/parasitics_slow.spef $(FLAT)/uncertainty_func.tcl
 	! $(call flat_env,func,slow) SDC=tests/cases/clock_insertion_bad.sdc $(CLOCK_LIMITS) $(FLAT_STA) scripts/clock_insertion.tcl > $(FLAT)/clock_bad.log 2>&1
 	grep "^FAIL clock skew slow" $(FLAT)/clock_bad.log
 	@echo "slow quadrant gate caught"
+
+# The queue entry gates half again slower than their cells
+clock-insertion-gated-bad: $(FLAT)/parasitics_slow.spef $(FLAT)/uncertainty_func.tcl
+	! $(call flat_env,func,slow) SDC=tests/cases/clock_insertion_gated_bad.sdc $(CLOCK_LIMITS) $(FLAT_STA) scripts/clock_insertion.tcl > $(FLAT)/clock_gated_bad.log 2>&1
+	grep "^FAIL entry clocks slow: +" $(FLAT)/clock_gated_bad.log
+	@echo "late entry branch caught"
 
 # Insertion delay of every clock for the integration notes, failing only on
 # a clock that reaches no sink
@@ -330,8 +336,8 @@ queue-gates-bad:
 
 # Each check, then the bad case that it must fail on
 SIGNOFF_CHECKS := flat-parasitics flat-parasitics-bad flat-timing flat-timing-bad clock-insertion clock-insertion-bad \
-                  quad-utilization quad-utilization-bad four-state four-state-bad scan-shift scan-shift-bad \
-                  stops-netlist stops-netlist-bad queue-gates queue-gates-bad
+                  clock-insertion-gated-bad quad-utilization quad-utilization-bad four-state four-state-bad \
+                  scan-shift scan-shift-bad stops-netlist stops-netlist-bad queue-gates queue-gates-bad
 
 .PHONY: signoff
 
