@@ -809,9 +809,9 @@ The 128 queue entry gates are placed at the centre of their own entry's 21
 flops once the flops are placed. Their clock pins are taken off the tap net
 and given a gate tap of their own, a ``sg13g2_buf_16`` beside the tap that
 the centre buffer also drives. The tree builder is given the gate tap as
-well. Each gate drives its entry's flops through three ``sg13g2_buf_4``,
-each at the centre of a third of the flops taken along x, where an entry's
-bits lie apart. The tree builder would give each gated net a root buffer
+well. Each gate drives its entry's flops through three ``sg13g2_buf_8``
+beside it, each for a third of the flops taken along x, where an entry's
+bits lie apart. The gate's own net then stays short. The tree builder would give each gated net a root buffer
 and dummy loads of its own. It does not balance a gated branch against the
 free ones either, so delay cells at whichever tap arrives
 first bring the entry flops' mean arrival to within 0.05 ns of the other

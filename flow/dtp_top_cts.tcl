@@ -241,21 +241,23 @@ set tap [insert_cell $loads sg13g2_buf_16 clock_tap $centre_x [expr {$centre_y -
 set gate_tap [insert_cell $gate_loads sg13g2_buf_16 clock_gate_tap [expr {$centre_x + 20 * $micron}] [expr {$centre_y - 20 * $micron}]]
 
 # Gated branches
-# Each gate drives its entry's flops through three buffers, a third of the
-# flops each, split along x, where an entry's bits lie apart. The tree
-# builder would give every branch a root buffer and dummy loads as well.
+# Each gate drives its entry's flops through three buffers beside it, a
+# third of the flops each, split along x, where an entry's bits lie apart.
+# The gate's own net stays short, since its weak output on three long
+# wires ran 0.17 ns later routed than estimated. The tree builder would
+# give every branch a root buffer and dummy loads as well.
 set branch 0
 foreach gate $entry_gates {
     set flops [lmap iterm [input_loads [[$gate findITerm GCLK] getNet]] {
-        list $iterm {*}[[$iterm getInst] getLocation]
+        list $iterm [lindex [[$iterm getInst] getLocation] 0]
     }]
     set flops [lsort -integer -index 1 $flops]
     set size [expr {([llength $flops] + 2) / 3}]
+    lassign [$gate getLocation] x y
     for {set first 0} {$first < [llength $flops]} {incr first $size} {
         set group [lrange $flops $first [expr {$first + $size - 1}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 1}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 2}]] / [llength $group]}]
-        insert_cell [lmap flop $group {lindex $flop 0}] sg13g2_buf_4 clock_entry_$branch $x $y
+        insert_cell [lmap flop $group {lindex $flop 0}] sg13g2_buf_8 clock_entry_$branch \
+            [expr {$x + ($first / $size - 1) * 6 * $micron}] $y
         incr branch
     }
 }
