@@ -26,6 +26,14 @@ and SHA-256 of every file. ``make handoff-set`` packs what the build folder
 holds without rebuilding, so its manifest names the right commit only when
 that build was made from it.
 
+Release 1.1 is a drop-in replacement for release 1.0. Its function, ports,
+outline, pin positions, clocks, port budgets, drivers and loads are those
+of 1.0, and ``make handoff`` compares the top's LEF and both mode SDC
+files with release 1.0's (``make handoff-interface``). Inside the top,
+each of the distributor's 128 queue entries is clocked through a clock
+gate of its own, so the top has fewer cells and less power, as given in
+the following sections.
+
 The files of the set are given in the following table.
 
 =======================================  =========  ==============================================
@@ -72,7 +80,9 @@ The block has four clock ports, with the frequencies and edges of the
 Carmel-DTP depth tracker specification, section 7.1. core_clk, hclk and
 link_clk each pass a root multiplexer (``sg13g2_mux2_1``) that selects
 scan_clk in test mode, and core_clk reaches each partition through its
-quadrant clock gate (``sg13g2_slgcp_1``).
+quadrant clock gate (``sg13g2_slgcp_1``). Inside the top, core_clk also
+reaches each of the 128 queue entries of the distributor through a gate of
+its own, balanced to the top's other registers.
 
 The insertion delay of each clock is given in the following table, from its
 block port to every register and SRAM clock pin of both levels. Each sink's
@@ -344,7 +354,8 @@ core_rst_n, link_rst_n, hresetn  as in use       held high
 
 test_mode selects scan_clk at the three root multiplexers, holds every
 quadrant clock gate open, bypasses the reset synchronizers and masks the CTRL
-reset bits. Each domain's reset then follows its pin, so the resets must be
+reset bits. scan_en holds every queue entry gate of the top open, so in
+capture those gates follow their functional enables. Each domain's reset then follows its pin, so the resets must be
 held high for the chains to shift. The root multiplexers are plain cells, so
 test_mode should change only while the clocks are stopped, to avoid a short
 pulse. Only shift is constrained. Capture (test_mode high, scan_en low) was
@@ -355,7 +366,7 @@ not timed, and no test patterns are handed off.
 
 The 16 chains are given in the following table. Each stays inside one clock
 domain, so none needs a lockup latch, and none ends on a synchronizer's first
-stage. scan_in enters at the north edge, scan_out leaves at the south edge,
+stage. The flops behind one queue entry gate follow each other in a chain. scan_in enters at the north edge, scan_out leaves at the south edge,
 and scan_clk, test_mode and scan_en enter at the west edge.
 
 

@@ -48,7 +48,32 @@ estimate of 12,000 cells. The event distributor holds 3,673 of the flops,
 and 2,688 of them are the storage of the eight 16-entry queues. The kit has
 no flop with an enable, so each storage bit also needs a hold mux, and the
 16:1 read select of each queue and the 20 saturating 32-bit event counters
-add about 2,500 and 2,000 cells. Clock gates per queue entry would remove
-the hold muxes, about 2,600 cells, at the cost of 128 gated clock branches
-in the spine. That change is not made. The locked size limit of the top
-(24,000 cells) is met.
+add about 2,500 and 2,000 cells. The locked size limit of the top (24,000
+cells) is met.
+
+4. Top with a clock gate per queue entry
+========================================
+
+Release 1.1 clocks each of the 128 queue entries through a gate of its own,
+so the entry flops hold their value without a hold mux. The counts of the
+top before and after, from ``make top-synth`` on the RTL of commits 72378a0
+and 4d526a4, are given in the following table.
+
+===================================  ===========  ===========
+Cells                                Release 1.0  Release 1.1
+===================================  ===========  ===========
+Synthesized cells                    17,364       14,552
+Flops                                5,065        5,065
+sg13g2_mux2_1                        3,018        332
+sg13g2_mux4_1                        1,651        1,653
+Clock gates (sg13g2_slgcp_1)         4            132
+Mapper's buffers (sg13g2_buf_1)      1,315        1,063
+Cell area without SRAMs (um2)        434,441      387,861
+===================================  ===========  ===========
+
+The rest of the distributor was read for area too. Each queue's 16:1 read
+select of 21 bits is already mapped to ``sg13g2_mux4_1`` cells, five to a
+bit, so it has no cheaper form in the kit. The 20 event counters are 32 bits
+wide, step by up to four and saturate, as the specification requires, and
+they were left as they are. Nothing was taken from the function and nothing
+added to reach a size.

@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. mutants.rst   Surviving mutants of release 1.0
+.. mutants.rst   Surviving mutants of releases 1.0 and 1.1
 .. ------------------------------------------------------------------
 
-==================================
-Surviving mutants of release 1.0
-==================================
+==========================================
+Surviving mutants of releases 1.0 and 1.1
+==========================================
 
 1. Result
 =========
@@ -109,3 +109,42 @@ it was added.
 The bench's ten runs took 1.96 s of simulation on the RTL. ``bench``,
 ``gatesim`` and ``coverage`` passed at both levels, and ``make
 stops-netlist`` and ``make four-state`` passed, on the unchanged bench.
+
+4. Release 1.1
+==============
+
+The queue entry gates change the RTL of the distributor, so the draw of the
+top moves there. ``signoff run signoff/dtp_top.toml --only
+lock,design,bench,mutants,coverage`` on commit 4d526a4, whose RTL release
+1.1 keeps, gave 27 of 30 and 19 of 20, against bars of 26 and 14. The
+partition's RTL is unchanged, and so is its draw. The survivors of the top
+are given in the following table.
+
+===============================================  ==================================================
+Survivor                                         Why no bench run sees it
+===============================================  ==================================================
+dtp_top 0: bit 3 of entry 81's stored word       Bit 3 of the word is bit 3 of the time of each
+inverted at the flop's output                    event stored in entry 1 of queue 5 (quadrant 2,
+(rtl/dtp_distributor.sv:171)                     bank 1). An event counts into bin (t - gate) >>
+                                                 BIN_SHIFT, so the bit can move an event to the
+                                                 next bin only at BIN_SHIFT 3. Only the commit
+                                                 run's random configurations set 3, and no run
+                                                 showed the fault. The cause was not traced
+                                                 further.
+dtp_top 6: ``u_quad3.u_ctrl.gap_count[9]``       As in release 1.0.
+stuck at 0 (rtl/dtp_quad_ctrl.sv:115)
+dtp_top 12: clock of entry 95's gate inverted    The entry is then written on the falling edge
+at its ``CLK`` pin (rtl/dtp_clock_gate.sv:12)    with the enable and data of the same cycle, half a
+                                                 cycle before the designed edge. The read register
+                                                 can then take the new value one edge early, but
+                                                 only where the queue was empty, so that its valid
+                                                 flag is low and the partition ignores the word.
+                                                 Without cell delays no port changes.
+dtp_top 99: ``u_quad2.u_tracker.fetched_valid``  As in release 1.0.
+never reset (rtl/dtp_tracker.sv:40)
+===============================================  ==================================================
+
+Release 1.0's dtp_top 13, the test enable of a quadrant gate, is no longer
+drawn. The bench is locked in this release, so dtp_top 0 and 12 are listed
+here for a later change of the bench. A run with BIN_SHIFT 3 and traffic
+on every queue is the first test to try for dtp_top 0.
