@@ -88,6 +88,30 @@ if {$mode eq "func"} {
     }
 }
 
+# Loads over Liberty's limit
+# Extracted wires can load a driver past its limit at the slow corner, and
+# repair_design is left out, so each such driver takes the next drive
+# strength of its cell. Run T15 signed off with two of the distributor's
+# boundary flops at 306 and 303 fF against 300.
+if {$mode eq "func"} {
+    utl::redirectStringBegin
+    report_check_types -max_capacitance -violators
+    set report [utl::redirectStringEnd]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin load]} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL" || ![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> stem drive]} continue
+        foreach stronger {2 4 8 16} {
+            set master [[ord::get_db] findMaster $stem$stronger]
+            if {$stronger > $drive && $master ne "NULL"} {
+                puts "eco: $name sized up to $stem$stronger for a load of $load at $pin"
+                $inst swapMaster $master
+                break
+            }
+        }
+    }
+}
+
 set_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
