@@ -359,3 +359,17 @@ signoff: quad-final quad-abstract top-final
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------
+# Queue entry gate enables, a report for the run records
+# ------------------------------------------------------------------
+
+.PHONY: entry-gate-slack
+
+entry-gate-slack:
+	mkdir -p $(CHECKS)/entry_gates
+	for corner in slow typ fast; do \
+	    $(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/final.odb SPEF=$(TOP_PARASITICS) CORNERS=$$corner \
+	        OUT=$(CHECKS)/entry_gates $(CHECK_OPENROAD) scripts/entry_gate_slack.tcl 2>&1 | grep "^entry gate\|rror"; \
+	done | tee $(CHECKS)/entry_gates/slack.txt
+	test $$(grep -c "^entry gate enables" $(CHECKS)/entry_gates/slack.txt) -eq 6
