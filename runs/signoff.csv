@@ -15,16 +15,16 @@ dtp_quad,timed_endpoints,6380
 dtp_quad,wire_length_um,456726
 dtp_top,bench_events_per_cycle,4
 dtp_top,bench_sweep_cycles,1073
-dtp_top,cell_area_um2,601191
+dtp_top,cell_area_um2,545089
 dtp_top,core_area_um2,5.85913e+06
 dtp_top,die_area_um2,6.07041e+06
 dtp_top,excepted_endpoints,414
 dtp_top,exceptions,6
-dtp_top,hold_slack_ns,0.070442
+dtp_top,hold_slack_ns,0.075094
 dtp_top,max_delays_ns,8
 dtp_top,period_ns,8.695
-dtp_top,power_mw,127.393
-dtp_top,setup_slack_ns,0.21137
-dtp_top,synth_cells,17364
-dtp_top,timed_endpoints,24493
-dtp_top,wire_length_um,2.00048e+06
+dtp_top,power_mw,115.257
+dtp_top,setup_slack_ns,0.259795
+dtp_top,synth_cells,14552
+dtp_top,timed_endpoints,24749
+dtp_top,wire_length_um,2.16762e+06
