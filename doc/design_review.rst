@@ -151,24 +151,24 @@ table.
 ====  ==============================================  ========  ===========================================  =====================  ========
 Item  Failing case                                    Severity  Fix                                          Test or run            Result
 ====  ==============================================  ========  ===========================================  =====================  ========
-G1    The slot was stated as the write pointer        serious   The write pointer wraps from 15 to 0, the    queue-writes unit      open
+G1    The slot was stated as the write pointer        serious   The write pointer wraps from 15 to 0, the    queue-writes unit      pass
       divided by 4 plus a carry. At write pointer               event of rank k goes to entry (write         simulation, all 64
       13 with four events accepted, the fourth got              pointer + k) mod 16, and the slot is taken   pairs of write
       slot 4, which no entry has, so it was counted             mod 4 (specification 3.2).                   pointer and rank
       and never written.
-G2    The enable budget table of section 9.8 did not  minor     The table is widened, and the specification  docutils build of the  open
+G2    The enable budget table of section 9.8 did not  minor     The table is widened, and the specification  docutils build of the  pass
       parse, so the budget was lost from the built              is read with docutils without a warning.     specification
       document.
-G3    The enable budget left out the skew between     minor     The table carries both clock-side rows and   sign-off func setup    open
+G3    The enable budget left out the skew between     minor     The table carries both clock-side rows and   sign-off func setup    pass
       the lane register and the gate clock and the              leaves about 0.5 ns at worst                 at every corner, the
       derate on the two clock branches, about 0.45              (specification 9.8).                         gates' GATE pins
       ns of the stated 1 ns margin.
-G4    The match of the entry flops to the other       minor     The top's clock tree stage reports the       clock-insertion,       open
+G4    The match of the entry flops to the other       minor     The top's clock tree stage reports the       clock-insertion,       pass
       core_clk registers had no figure or check.                match, and the flat clock check gives the    entry flops as a
       A branch 0.2 ns early takes 0.2 ns more from              entry flops' mean against the others         group
       the enable path, and every clock row still                (specification 11.1).
       passes.
-G5    Sections 7.1 and 9.8 disagreed with the         minor     Section 7.1 lists the entry gates and their  scan-shift on the      open
+G5    Sections 7.1 and 9.8 disagreed with the         minor     Section 7.1 lists the entry gates and their  scan-shift on the      pass
       change on the entry gates' test enable and                test enable, and section 9.8 the lane        netlists of both
       on the number of input stages.                            register stage.                              levels
 ====  ==============================================  ========  ===========================================  =====================  ========

@@ -644,20 +644,21 @@ replaced by a second mode's constraints. Hold takes buffers only, since a
 delay cell's slow edge could break an SRAM pin's slew limit. Only new and
 resized cells move, and the changed nets are routed again.
 
-The worst slack of the sign-off runs Q10 and T11, which the release run R4
-rebuilt, on extracted parasitics, is given in the following table. Hold is the worst over the corners timed.
+The worst slack of the sign-off runs Q10 and T16, which the release run R6
+rebuilt, on extracted parasitics, is given in the following table. Hold is
+the worst over the corners timed.
 The top is timed through the partition's timing views of Q10, and the flat
 rows come from the project's own check (``make flat-timing``) on the
 netlists of both levels.
 
 =================================  ==============  ==============
-Slack (ns)                         Q10             T11
+Slack (ns)                         Q10             T16
 =================================  ==============  ==============
-Setup, func, slow corner           +0.700          +0.211
-Hold, func                         +0.086          +0.070
-Hold, shift                        +0.086          +0.070
+Setup, func, slow corner           +0.700          +0.260
+Hold, func                         +0.086          +0.075
+Hold, shift                        +0.086          +0.075
 Setup, func, slow, flat            -               +0.482
-Hold, func, flat                   -               +0.078
+Hold, func, flat                   -               +0.048
 =================================  ==============  ==============
 
 9.8 Queue entry write enable
@@ -690,7 +691,9 @@ Left for clock-to-output and logic from the lane register   6.94
 
 The same logic took 6.4 ns to the select of the hold muxes in run T11,
 including a buffer tree to 21 mux selects per enable. An entry enable loads
-one gate, so the path keeps about 0.5 ns at worst. The gate is a latch that
+one gate, so the path keeps about 0.5 ns at worst. In run T16 the worst
+enable has +1.578 ns of setup slack at the slow corner and +0.305 ns of
+hold slack at the fast corner (``make entry-gate-slack``). The gate is a latch that
 is open while its clock is low, so the enable needs no hold margin beyond
 the flops' (gate hold on ``GATE`` is below 0.1 ns at the fast corner, and
 the gate clock still leads). Sign-off times these paths as the gate's setup
@@ -773,19 +776,19 @@ that a partition drives, and beside each input port.
 
 The floorplan check of CI (``make top-check``, with its bad case) holds the
 outline, the partitions, the FIFO SRAMs with their channel, and the pins to
-this section. The outline and size of run T11 are given in the following
+this section. The outline and size of run T16 are given in the following
 table, beside what the floorplan derives.
 
 =================================  ==========================  ==============
-Item                               Derived                     T11
+Item                               Derived                     T16
 =================================  ==========================  ==============
 Die                                2,699.04 x 2,249.10 um      2,699.04 x 2,249.10 um
 Gap between partition rows         41.58 um                    41.58 um
 Spine                              core less two partitions    855.84 um
 FIFO SRAM channel                  89.83 um                    89.83 um
-Synthesized cells                  -                           17,364
-Cells after routing, without fill  -                           26,213
-Utilization of the free core       -                           39.0%
+Synthesized cells                  -                           14,552
+Cells after routing, without fill  -                           22,729
+Utilization of the free core       -                           35.4%
 =================================  ==========================  ==============
 
 11. Clock and power
@@ -838,8 +841,8 @@ link_clk root muxes bring each tree's mean arrival under scan_clk to that of
 the core registers (section 9.5). The functional input of each mux is left
 as it is.
 
-The clock figures of run T11 are given in the following table. The first
-three rows are measured flat on the netlists and parasitics of T11 and Q10
+The clock figures of run T16 are given in the following table. The first
+four rows are measured flat on the netlists and parasitics of T16 and Q10
 (``make clock-insertion``), each sink's arrival taken midway between early
 and late, so that the derates do not count as skew. The check reads one
 SPEF for each corner, with both levels joined at the partition pins. The
@@ -849,11 +852,12 @@ estimates at the slow corner, on placement parasitics.
 =========================================  ==========  ==========  ========
 Figure                                     Slow        Fast        Limit
 =========================================  ==========  ==========  ========
-core_clk insertion, latest sink            2.919 ns    1.292 ns    5.1 ns
-core_clk skew, block-wide                  0.252 ns    0.107 ns    0.8 ns
+core_clk insertion, latest sink            3.017 ns    1.302 ns    5.1 ns
+core_clk skew, block-wide                  0.373 ns    0.138 ns    0.8 ns
 SRAM clock pins against their registers    0.068 ns    0.032 ns    0.1 ns
-hclk tree's lead under scan_clk            -0.040 ns   not taken   0.05 ns
-link_clk tree's lead under scan_clk        -0.028 ns   not taken   0.05 ns
+Entry flops against other top flops        +0.077 ns   +0.036 ns   0.1 ns
+hclk tree's lead under scan_clk            -0.047 ns   not taken   0.05 ns
+link_clk tree's lead under scan_clk        -0.006 ns   not taken   0.05 ns
 =========================================  ==========  ==========  ========
 
 11.2 Power grid
@@ -869,7 +873,7 @@ and horizontal TopMetal2 chip power, which joins each partition's TopMetal1
 pins. Over the upright FIFO SRAMs the supply pins run horizontally, so
 TopMetal1 stripes every 20 um cross both bands of each.
 
-The power and static IR drop of runs Q10 and T11 are given in the following
+The power and static IR drop of runs Q10 and T16 are given in the following
 table. Power is taken at the typical corner on the activity of the workload
 run, with the SRAMs' power from their typical Liberty view, and the top's
 figure counts each partition at the power of its own run. Each level's drop
@@ -877,10 +881,10 @@ is computed at that power with the supplies ideal at that level's pins. All
 four figures are estimates.
 
 =================================  ==============  ==============
-Figure                             Partition, Q10  Top, T11
+Figure                             Partition, Q10  Top, T16
 =================================  ==============  ==============
-Power on the workload              20.0 mW         127.4 mW
-Static IR drop                     0.08%           0.07%
+Power on the workload              20.0 mW         115.3 mW
+Static IR drop                     0.08%           0.085%
 Limit on the drop                  2.0%            1.0%
 =================================  ==============  ==============
 
@@ -907,7 +911,7 @@ enables.
 ``make scan-shift`` shifts 256 bits through each of the 16 chains of the
 final netlists of both levels.
 
-The chain lengths of runs Q10 and T11 are given in the following table.
+The chain lengths of runs Q10 and T16 are given in the following table.
 
 ====================  ================  ==============================
 Chains                Domain            Flops

@@ -142,5 +142,73 @@ The flat clock check on T15 passed at both corners::
     PASS clock skew fast: 0.137 ns block-wide, at most 0.8 ns
     PASS entry clocks fast: +0.036 ns, 2688 entry flops at 1.270 ns (1.241 to 1.301 ns) against 1922 other top flops at 1.234 ns, within 0.1 ns
 
-T15 is the flow of release 1.1, and the release run rebuilt it from an
-empty folder (Release 1.1, section 1).
+T15's sign-off run passed every check but one::
+
+    FAIL  electrical   17 of 19 items passed
+        fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_distributor.evt_addr[55]$_DFF_P_/Q 306.2 fF (at most 300), u_distributor.evt_time[1]$_DFF_P_/Q 303.4 fF (at most 300)
+
+Both are boundary flops of the distributor, which drive the long wires to
+the partitions. Their routed load at the slow corner, with sign-off's
+capacitance, lay over the flop's limit, and the ECO stage leaves
+``repair_design`` out.
+
+5. T16, drivers over their load limit
+=====================================
+
+The func session of the ECO stage now lists the pins over their
+capacitance limit on the corner parasitics and gives each driver the next
+strength of its cell, before hold repair. On T15's routed database it
+printed the following lines::
+
+    eco: u_distributor.evt_addr[55]$_DFF_P_ sized up to sg13g2_sdfrbpq_2 for a load of 0.31 at Q
+    eco: u_distributor.evt_time[1]$_DFF_P_ sized up to sg13g2_sdfrbpq_2 for a load of 0.30 at Q
+    eco: after  func  setup slow +0.127 ns, hold slow +0.158 ns, hold fast +0.056 ns
+
+The partition has no pin over its limit, and its ECO database was rebuilt
+byte for byte. T16's sign-off run gave SIGNOFF PASS (30 checks), setup
++0.260 ns and hold +0.075 ns. The project's flat checks passed, with flat
+setup +0.482 ns at the slow corner, flat hold +0.042 ns at worst (shift,
+fast), and the entry clock lines of T15. The queue entry gates' enables
+(``make entry-gate-slack``) have the slack given in the following table.
+
+======  ==========  ==========
+Corner  Setup (ns)  Hold (ns)
+======  ==========  ==========
+slow    +1.578      +0.916
+typ     +4.370      +0.514
+fast    +5.915      +0.305
+======  ==========  ==========
+
+The top's figures against T11 are given in the following table.
+
+=================================  ============  ============
+Figure                             T11           T16
+=================================  ============  ============
+Synthesized cells                  17,364        14,552
+Cells after routing                26,213        22,729
+Cell area (um2)                    601,191       545,089
+Wire length (um)                   2,000,476     2,167,619
+Power on the workload (mW)         127.4         115.3
+Clock power (mW)                   17.5          10.7
+Sequential power (mW)              23.0          18.1
+Setup, func, slow (ns)             +0.211        +0.260
+Hold, worst (ns)                   +0.070        +0.075
+core_clk insertion, flat (ns)      2.919         3.017
+core_clk skew, flat (ns)           0.252         0.373
+=================================  ============  ============
+
+T16 is the flow of release 1.1 (Release 1.1, section 1).
+
+6. Not checked
+==============
+
+T12 to T16 were judged on the sign-off command and the project's flat
+clock and timing checks. The scan shift, stop and four-state checks ran on
+T14's netlists and then in the release run. The wire is 8% longer than
+T11's, mostly scan links between entries, and no chain order that keeps
+both the gated branches and the wire short was tried. Flat block-wide skew
+grew from 0.252 to 0.373 ns at the slow corner, within the 0.8 ns limit,
+because the entry flops' spread (0.13 ns) and their 0.077 ns offset add to
+the spread of the other registers. Sign-off's skew of the top's own
+registers, which takes early and late arrivals apart, went from 0.454 to
+0.499 ns.

@@ -52,6 +52,17 @@ Q10  dtp_quad  sign-off      +0.700    0.000     +0.086    0         0        15
 T9   dtp_top   sign-off      +0.395    0.000     +0.073    0         0        600,699 um2, 39.0%  signoff_runs.rst
 T10  dtp_top   sign-off      +0.243    0.000     +0.070    0         0        601,127 um2, 39.0%  signoff_runs.rst
 T11  dtp_top   sign-off      +0.211    0.000     +0.070    0         0        601,191 um2, 39.0%  signoff_runs.rst
+T12  dtp_top   clock tree    +0.344    0.000     not kept  not run   not run  not measured        dtp_top_gates.rst
+T12  dtp_top   global route  -0.159    -0.342    +0.037    0         not run  not measured        dtp_top_gates.rst
+T13  dtp_top   clock tree    +0.786    0.000     +0.129    not run   not run  596,901 um2, 38.7%  dtp_top_gates.rst
+T13  dtp_top   global route  +0.091    0.000     +0.051    0         not run  602,403 um2, 39.1%  dtp_top_gates.rst
+T14  dtp_top   clock tree    +0.792    0.000     +0.096    not run   not run  534,941 um2, 34.7%  dtp_top_gates.rst
+T14  dtp_top   global route  +0.112    0.000     +0.030    0         not run  540,806 um2, 35.1%  dtp_top_gates.rst
+T14  dtp_top   sign-off      +0.523    0.000     +0.070    0         0        541,691 um2, 35.1%  dtp_top_gates.rst
+T15  dtp_top   clock tree    +0.792    0.000     +0.146    not run   not run  538,639 um2, 34.9%  dtp_top_gates.rst
+T15  dtp_top   global route  +0.108    0.000     +0.032    0         not run  544,498 um2, 35.3%  dtp_top_gates.rst
+T15  dtp_top   sign-off      +0.260    0.000     +0.075    0         0        545,090 um2, 35.4%  dtp_top_gates.rst
+T16  dtp_top   sign-off      +0.260    0.000     +0.075    0         0        545,089 um2, 35.4%  dtp_top_gates.rst
 ===  ========  ============  ========  ========  ========  ========  =======  ==================  =====================
 
 The Q5 sign-off run was stopped after its timing checks, and its slack
@@ -73,3 +84,12 @@ corner. The utilization of T7 to T11 is taken over the free core of T6.
 The release run R4, a ``make signoff`` of commit 72378a0 from an empty build
 folder, rebuilt Q10 and T11 byte for byte, so they have no rows of their
 own (Release 1.0, section 2).
+
+T12 to T16 carry the queue entry gates of release 1.1 and were built on
+Q10's partition. T12's clock tree hold was overwritten by T13's run, and
+T12 stopped at the slack gate of global route. T13 was stopped in detailed
+routing. T15's sign-off run failed on capacitance at two flops and passed
+every other check, and its area is given to the five figures that the run
+printed. T16 is T15's routed database through the changed ECO
+stage. The utilization of T12 to T16 is taken over the free core of T6, as
+for T7 to T11.
