@@ -17,9 +17,10 @@ that the specification now carries and the test or run that covers it. A run
 named here is a run of the top-level testbench (tb/) unless another check is
 named.
 
-The result column is that of the release 1.0 run, one ``make signoff`` on a
-clean checkout of commit 72378a0 from an empty build folder, which built the
-partition Q10 and the top T11. The bench runs of both levels ran there
+The result column of sections 2 to 5 is that of the release 1.0 run, one
+``make signoff`` on a clean checkout of commit 72378a0 from an empty build
+folder, which built the partition Q10 and the top T11. Section 6 gives the
+results of release 1.1 (top T16). The bench runs of both levels ran there
 inside sign-off, with the project's own checks after it, and the floorplan
 checks ran in CI on the same commit. R11 rests on the grid, LVS and IR checks of
 both levels, R12 on the flat clock insertion check (SRAM clock pins within
@@ -27,7 +28,9 @@ both levels, R12 on the flat clock insertion check (SRAM clock pins within
 the tdc_* inputs, and S1 on the crossing check of both levels. R14 is
 missed: the top synthesizes to 17,364 cells in run T6 against 12,000, and to
 17,364 in run T11 on the same RTL, mostly for the queue storage and the
-event counters (Cell counts at the first synthesis, section 3). R15 rests on
+event counters (Cell counts at the first synthesis, section 3). With the
+queue entry gates of release 1.1 it synthesizes to 14,552 cells, still
+over the estimate (section 4 of that record). R15 rests on
 the top floorplan check of CI (``make top-check`` with
 ``scripts/check_top_floorplan.tcl``, and its bad case
 ``make top-check-bad``), which holds the two FIFO SRAMs upright at the south
@@ -172,6 +175,18 @@ G5    Sections 7.1 and 9.8 disagreed with the         minor     Section 7.1 list
       change on the entry gates' test enable and                test enable, and section 9.8 the lane        netlists of both
       on the number of input stages.                            register stage.                              levels
 ====  ==============================================  ========  ===========================================  =====================  ========
+
+G1 rests on ``make queue-writes``, a simulation of the distributor alone
+in CI, in which all 64 pairs of write pointer and rank are reached in each
+of the eight queues and a copy whose slot does not wrap fails. G2 rests on
+reading the specification with docutils, which reports no warning. G3
+rests on sign-off's func setup and hold at every corner of run T16, and on
+``make entry-gate-slack``, which gives the gates' enables +1.578 ns of
+setup slack at the slow corner and +0.305 ns of hold slack at the fast
+corner. G4 rests on the flat clock check, which puts the entry flops
++0.077 ns (slow) and +0.036 ns (fast) from the top's other flops, within
+0.1 ns. G5 rests on ``make scan-shift``, which shifts every chain of both
+levels' netlists with the entry flops on them.
 
 The reviewer also noted that the rule that hangs an SRAM clock pin on a
 leaf did not exclude the gated leaves. None lies within reach of the FIFO

@@ -93,15 +93,16 @@ both levels flat with the joined parasitics.
 ==========  ======  =====================  =====================
 Clock       Mode    Slow, min to max (ns)  Fast, min to max (ns)
 ==========  ======  =====================  =====================
-core_clk    func    2.667 to 2.919         1.186 to 1.292
-hclk        func    1.130 to 1.190         0.504 to 0.546
-link_clk    func    1.033 to 1.216         0.450 to 0.558
-scan_clk    shift   2.615 to 3.124         1.220 to 1.398
+core_clk    func    2.644 to 3.017         1.164 to 1.302
+hclk        func    1.089 to 1.134         0.480 to 0.511
+link_clk    func    1.046 to 1.234         0.462 to 0.577
+scan_clk    shift   2.565 to 3.062         1.177 to 1.368
 ==========  ======  =====================  =====================
 
-The figures are those of the release run R4 (top T11 on partition Q10). The
-typical corner was not timed flat. The core_clk figures count 10,344 register and SRAM
-clock pins, 34 of them SRAM pins.
+The figures are those of run T16 on partition Q10, which the release run R6
+rebuilt. The summary is taken at the slow and fast corners only. The
+core_clk figures count 10,344 register and SRAM clock pins, 34 of them
+SRAM pins.
 
 The TDC array and the output serializer are balanced to the block's core_clk
 insertion. Each must see its clock edge at the core_clk mean insertion of the
@@ -114,12 +115,14 @@ link_clk insertion of the table above.
 =====================================  ============  ============
 Figure                                 Slow (ns)     Fast (ns)
 =====================================  ============  ============
-core_clk mean insertion                2.806         1.232
-core_clk spread, latest less earliest  0.252         0.106
-link_clk mean insertion                1.176         0.520
+core_clk mean insertion                2.831         1.239
+core_clk spread, latest less earliest  0.373         0.138
+link_clk mean insertion                1.184         0.531
 =====================================  ============  ============
 
-The figures are those of the release run R4.
+The figures are those of run T16. The core_clk spread is wider than release
+1.0's (0.252 ns at the slow corner), because the queue entry flops arrive
+up to 0.13 ns apart and 0.077 ns after the top's other flops on average.
 
 3. Ports and timing
 ===================
@@ -316,17 +319,20 @@ top's TopMetal2 pins.
 =========================================  ============  ======
 Figure                                     Value         Limit
 =========================================  ============  ======
-VDD current, average on the workload       106 mA        none
-VSS current, average on the workload       106 mA        none
+VDD current, average on the workload       96 mA         none
+VSS current, average on the workload       96 mA         none
 Static IR drop in the partition            0.08%         2.0%
-Static IR drop in the top                  0.07%         1.0%
+Static IR drop in the top                  0.085%        1.0%
 =========================================  ============  ======
 
-The currents are estimates: sign-off's power check gave 127.4 mW for the
-whole block on the workload activity (run T11, with each partition counted
-at the 20.0 mW of its own run Q10), taken here at the nominal 1.2 V. The
-activity comes from a run without cell delays, so glitch power is left out.
-The drops are those of runs Q10 and T11.
+The currents are estimates: sign-off's power check gave 115.3 mW for the
+whole block on the workload activity (run T16, with each partition counted
+at the 20.0 mW of its own run Q10), taken here at the nominal 1.2 V.
+Release 1.0 gave 127.4 mW (106 mA), and the 12.1 mW saved are the top's own
+logic and clock power, 33.4 mW against 45.5 mW, of which the clock takes
+10.7 mW against 17.5 mW. The activity comes from a run without cell
+delays, so glitch power is left out. The drops are those of runs Q10 and
+T16.
 
 The 3% limit of the specification is shared as 2.0% in the partition and
 1.0% in the top (Carmel-DTP depth tracker specification, section 9.6),
@@ -382,7 +388,7 @@ Chains    Ports                                        Domain                Flo
 15        scan_in[15], scan_out[15]                    top, link_clk         273
 ========  ===========================================  ====================  ============
 
-The lengths are those of runs Q10 and T11 (10,765 flops in all).
+The lengths are those of runs Q10 and T16 (10,765 flops in all).
 
 A shift of the longest chain takes its length in scan_clk cycles of 40 ns.
 ``make scan-shift`` shifts 256 bits through each chain of the netlists of
@@ -452,7 +458,8 @@ the model, the window and gap lengths, the first window after the core reset,
 SWEEP_LEN, and the DROPPED_WORDS, PAD_WORDS and DISCARD_WORDS that the stream
 implies. It fails when a quadrant clock, hclk or link_clk has fewer than 20
 stops, and when the run takes 50,000 core cycles or more. On the netlists of
-the release run R4 (Q10 and T11) it passed as follows::
+the release run R6 (Q10 and T16) it passed as follows, with the same cycle
+counts as in release 1.0::
 
     PASS stops on netlists: 41174 core cycles, core_reset 20125, hclk_reset 51743, link_reset 14533, every stream word as the model gives it
 
@@ -505,9 +512,11 @@ items below are open for the chip.
 - The partition's timing views are written with an ideal clock edge. On the
   paths out of a partition they agree with flat timing within 0.03 ns
   (setup) and 0.014 ns (hold). On the paths into it, flat timing reads up
-  to 0.22 ns less setup slack on ``scan_in`` and ``core_rst_n``, whose
-  wires the views do not see, and up to 0.09 ns less hold slack on the
-  event inputs. The chip should time the block flat, from the netlists and
+  to 0.14 ns less setup slack on ``scan_in`` and up to 0.45 ns less
+  recovery slack on ``core_rst_n``, whose wires the views do not see, and
+  up to 0.13 ns less hold slack on the inputs (``make boundary-paths`` on
+  run T16; 0.22 and 0.09 ns in release 1.0). The recovery paths keep
+  +3.3 ns flat. The chip should time the block flat, from the netlists and
   SPEF of both levels, or keep that margin on the views.
 - The three SPEF files of each level carry the same nominal extraction.
   Sign-off scales the capacitance by 1.12 and 0.88 at the slow and fast

@@ -12,83 +12,118 @@ are in [doc/interface.rst](doc/interface.rst), the chip integrator's notes
 are in [doc/integration.rst](doc/integration.rst), and the review record is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/dtp_top_routed.png" width="420" alt="dtp_top routed, run T11">
+<img src="runs/dtp_top_routed.png" width="420" alt="dtp_top routed, run T15">
 
-*dtp_top routed (run T11): the four partitions around the spine, the FIFO
+*dtp_top routed (run T15): the four partitions around the spine, the FIFO
 SRAMs at its south end.*
 
-## Status of release 1.0
+## Releases
 
-Release 1.0 is built from commit `72378a0`. Run R4, one `make signoff` on a
+Each release is named by its commit. The repository holds no tags.
+
+| Release | Commit | What changed |
+|---|---|---|
+| 1.0 | `72378a0` | first release, both levels signed off (run R4) |
+| 1.1 | `a02c322` | each of the top's 128 queue entries clocked through its own gate, in place of 2,688 hold muxes; fewer cells and less power, same function, ports and interface (run R6) |
+
+Release 1.0 stays buildable from its commit: check out `72378a0` into a
+fresh folder, link `build/` to an empty folder, and run `make signoff`, then
+`make handoff`, as run R4 did (Release 1.0, section 1). Its testbench,
+model and limits equal the locked ones, but the partition's bench
+`tb/dtp_quad_tb.sv`, which the lock now also holds, came after that commit,
+so `signoff lock` on a fresh checkout of it fails on that one file. The
+rebuild of release 1.0 was not run again for this release.
+
+## Status of release 1.1
+
+Release 1.1 is built from commit `a02c322`. Run R6, one `make signoff` on a
 clean checkout of that commit with `build/` linked to an empty folder,
-rebuilt both levels from synthesis to GDS in 2 h 5 min and gave SIGNOFF PASS
-for `dtp_quad` (30 checks) and `dtp_top` (31 checks). Every project check
-and every bad case passed, and `signoff/pending` is empty. `signoff run
---release` then passed at both levels, and `make handoff` packed the
-hand-off set. Later commits add records and documents, fix the decks' report
-path, and add a bench of the partition's own ports to its sign-off
-configuration. Run R5, a `make signoff` of commit `421246c` on a copy of
-R4's build (nothing was rebuilt), again gave SIGNOFF PASS at both levels and
-passed every project check. Commit `72378a0` carries the tag `v1.0`. The
-release is recorded in [runs/release.rst](runs/release.rst), and the earlier
-sign-off runs in [runs/signoff_runs.rst](runs/signoff_runs.rst).
+rebuilt both levels from synthesis to GDS in 1 h 36 min and gave SIGNOFF PASS
+for `dtp_quad` (30 checks) and `dtp_top` (31 checks). Every
+project check and every bad case passed (`signoff: 19 passed, 0 failed`, nine bad cases caught), and `signoff/pending`
+is empty. `signoff run --release` then passed at both levels, `make
+handoff` packed the hand-off set, and its interface equals release 1.0's.
+The partition was rebuilt byte for byte as in release 1.0. The release is
+recorded in [runs/release_1_1.rst](runs/release_1_1.rst), the runs that led
+to it in [runs/dtp_top_gates.rst](runs/dtp_top_gates.rst), and release 1.0
+in [runs/release.rst](runs/release.rst). The figures below come from commit
+`a02c322`. Later commits add records and documents only.
 
 ## Targets and results
 
-The figures below come from the release run R4 on commit `72378a0`
-(partition run Q10, top run T11). Slack and clock figures are sign-off's, on
+The figures below come from the release run R6 on commit `a02c322`
+(partition run Q10, top run T16), beside those of release 1.0 (run R4,
+partition Q10, top T11). Slack and clock figures are sign-off's, on
 extracted parasitics, unless a project check is named.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput | 4.0 events per cycle sustained | 4.0 | bench workload, both levels |
-| Sweep of a quadrant | at most 1,100 cycles | 1,073 | bench workload |
-| Setup, func, slow corner | no negative slack | partition +0.700 ns, top +0.211 ns, flat +0.482 ns | Q10, T11, flat-timing |
-| Hold, func and shift, all corners | no negative slack | partition +0.086 ns, top +0.070 ns, flat +0.061 ns | Q10, T11, flat-timing |
-| Recovery and removal | met at slow and fast corners | met, flat removal +0.097 ns at worst | T11, flat-timing |
-| core_clk insertion delay, flat | at most 5.1 ns | 2.919 ns slow, 1.292 ns fast | T11, clock-insertion |
-| core_clk skew, flat | at most 0.8 ns | 0.252 ns slow, 0.107 ns fast | T11, clock-insertion |
-| Static IR drop | at most 3% (2.0% partition, 1.0% top) | 0.08% partition, 0.07% top | Q10, T11 |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met at both levels | Q10, T11 |
-| Partition utilization | 52% | 52.2% | Q10, quad-utilization |
-| Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T11 |
-| DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault at both levels | Q10, T11 |
-| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220 at both levels | Q10, T11, antenna-strict |
-| Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches; each domain reset alone passes too | T11, stops-netlist |
-| Placed cells of both levels | about 64,000 | 58,937 (four partitions of 8,181 and the top's 26,213) | Q10, T11 |
-| Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | Q10 |
-| Top cells | about 12,000 | 17,364 synthesized, 26,213 after routing | T11 |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | Q10, T11 |
+| Target | Specification | Release 1.0 (R4) | Release 1.1 (R6) | Run |
+|---|---|---|---|---|
+| Throughput | 4.0 events per cycle sustained | 4.0 | 4.0 | bench workload, both levels |
+| Sweep of a quadrant | at most 1,100 cycles | 1,073 | 1,073 | bench workload |
+| Setup, func, slow corner | no negative slack | partition +0.700 ns, top +0.211 ns, flat +0.482 ns | partition +0.700 ns, top +0.260 ns, flat +0.482 ns | Q10, T16, flat-timing |
+| Hold, func and shift, all corners | no negative slack | partition +0.086 ns, top +0.070 ns, flat +0.061 ns | partition +0.086 ns, top +0.075 ns, flat +0.042 ns | Q10, T16, flat-timing |
+| Recovery and removal | met at every corner | met, flat removal +0.097 ns at worst | met, flat removal +0.116 ns at worst | T16, flat-timing |
+| Queue entry gate enables | no negative slack, every corner | none | setup +1.578 ns, hold +0.305 ns | T16, entry-gate-slack |
+| core_clk insertion, flat | at most 5.1 ns | 2.919 ns slow, 1.292 ns fast | 3.017 ns slow, 1.302 ns fast | T16, clock-insertion |
+| core_clk skew, flat | at most 0.8 ns | 0.252 ns slow, 0.107 ns fast | 0.373 ns slow, 0.138 ns fast | T16, clock-insertion |
+| Entry flops against the top's other flops, flat | within 0.1 ns | -0.012 ns slow (no gates) | +0.077 ns slow, +0.036 ns fast | T16, clock-insertion |
+| Static IR drop | at most 3% (2.0% partition, 1.0% top) | 0.08% partition, 0.07% top | 0.08% partition, 0.085% top | Q10, T16 |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met at both levels | met at both levels | Q10, T16 |
+| Partition utilization | 52% | 52.2% | 52.2% | Q10, quad-utilization |
+| Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T16 |
+| DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | Q10, T16 |
+| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220 | worst 214.9, no gate over 220 | Q10, T16, antenna-strict |
+| Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches | 41,174 cycles, every word matches | T16, stops-netlist |
+| Top cells, synthesized | at least 2,000 fewer than 17,364 | 17,364 | 14,552 | T16 |
+| Top cells after routing | fewer than 26,213 | 26,213 | 22,729 | T16 |
+| Top cell area after routing | none | 601,191 um2 | 545,089 um2 | T16 |
+| Power on the workload | below 127.4 mW | 127.4 mW | 115.3 mW | T16, sign-off power |
+| Top logic and clock power | none | 45.5 mW, clock 17.5 mW | 33.4 mW, clock 10.7 mW | T16, sign-off power |
+| Top wire length | none | 2,000,476 um | 2,167,619 um | T16 |
+| Placed cells of both levels | about 64,000 | 58,937 | 55,453 | Q10, T16 |
+| Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | Q10 |
+| Top cells | about 12,000 | 17,364 synthesized | 14,552 synthesized | T16 |
+| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | R6, handoff-interface |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | Q10, T16 |
+
+Power is taken at the typical corner on the workload run's activity, with
+each partition counted at the 20.0 mW of its own run. The top's own logic
+and clock power is sign-off's total less the partitions and SRAMs
+(81.85 mW in both releases).
 
 ## Status
 
-RTL freeze is declared at commit `9a4dc9b`. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit. No
-RTL has changed since.
+RTL freeze was declared at commit `9a4dc9b`. Since then one RTL change was
+made, the queue entry gates of release 1.1, with its reason from the cell
+count record (Cell counts at the first synthesis, section 3) and review row
+R14, and with the specification and its review first (review rows G1 to
+G5).
 
 Closed: specification, interface and integration notes, reference model and
 testbench (ten runs, all passing on RTL and on the netlists of both levels),
 mutant and coverage checks of both levels in CI, the RTL of every unit,
 constraints of both levels and modes, the flow of both levels from synthesis
 to GDS with its ECO stage, the floorplan checks of both levels in CI,
-sign-off of both levels from an empty build folder (R4), the shift-mode
-clock balance, port buffers, the FIFO SRAM pins, hold on extracted
-parasitics, flat timing on joined parasitics with the partitions' views
-within 0.03 ns of flat timing on the paths out of a partition, the kit's
-stricter antenna deck, the hand-off set (`make handoff`), and release 1.0.
+sign-off of both levels from an empty build folder (R4 and R6), the
+shift-mode clock balance, port buffers, the FIFO SRAM pins, hold on
+extracted parasitics, flat timing on joined parasitics at the slow, typical
+and fast corners, the kit's stricter antenna deck, the hand-off set (`make
+handoff`) with its interface held to release 1.0's, and releases 1.0 and
+1.1. Release 1.1's own targets are met: 2,812 fewer synthesized top cells,
+3,484 fewer after routing, and 12.1 mW less power on the workload.
 
-Open: in release 1.0 three mutants survive the testbench at each level,
-although the `mutants` check passes its bars. Each is a weakness of the
-testbench. Four change no port of the top in any state that the bench
-reaches, and two show only at a partition pin, which the top's bench may not
-read. A bench of the partition's own ports, added after the release, catches
-one of those two in every sign-off run but a release, so five stay open
-([runs/mutants.rst](runs/mutants.rst)). The kit's density rules are not met without
-metal fill, which the block leaves to the chip
-([runs/decks.rst](runs/decks.rst)). The typical corner is not timed flat.
-The top synthesizes to 17,364 cells against the estimate of 12,000 (review
-row R14, missed). Each run record in [runs/](runs/) lists what it left
-unchecked.
+Open: in release 1.1 the testbench, which is locked, lets four mutants of
+the top and three of the partition survive, although the `mutants` check
+passes its bars (27 of 30 and 19 of 20 at the top). Two of the top's are
+new with the gates ([runs/mutants.rst](runs/mutants.rst)). The kit's
+density rules are not met without metal fill, which the block leaves to the
+chip ([runs/decks.rst](runs/decks.rst)). The top still synthesizes to
+14,552 cells against the estimate of 12,000 (review row R14, missed). The
+top's wire is 8% longer than in release 1.0, since the scan chains now keep
+each queue entry's flops together. The SPEF files of each level carry one
+nominal extraction, which sign-off and the ECO stage scale by corner, and
+so flat timing reads the files as written. Each run record in
+[runs/](runs/) lists what it left unchecked.
 
 ## Build and test
 
@@ -100,15 +135,19 @@ the IHP SG13G2 PDK in `$PDK_ROOT`. The test command is
 
 which runs the bench, mutants and coverage of both levels through
 `signoff`, the five-bin workload against the model, the four-state
-simulation and its bad case, the partition flow through placement with its
-floorplan and scan check and the bad case that the check must catch, the
-early sign-off checks of both levels, and the top's floorplan check with
-its bad case. `.ci/run` calls it. Each stage of the flow is a make target
+simulation and its bad case, the simulation of the distributor's queue
+entry writes and its bad case, the partition flow through placement with
+its floorplan and scan check and the bad case that the check must catch,
+the early sign-off checks of both levels, the check of the synthesized
+top's 128 queue entry gates and its bad case, and the top's floorplan check
+with its bad case. `.ci/run` calls it. Each stage of the flow is a make target
 (`make quad-final`, `make top-final`), with its database under
 `build/<level>/`. `make signoff` rebuilds both levels to GDS, the ECO stage
 included, runs `signoff` on each and then the project's own checks, each
 with the bad case that it must catch. `make handoff` packs the hand-off set
-into `build/handoff/`, and `make antenna-strict density` runs the kit's
+into `build/handoff/` and compares the top's interface with release 1.0's,
+`make entry-gate-slack` reports the slack of the queue entry gates'
+enables at each corner, and `make antenna-strict density` runs the kit's
 stricter antenna deck and its density rules on both GDS files.
 
 | Folder | Contents |
@@ -122,3 +161,4 @@ stricter antenna deck and its density rules on both GDS files.
 | doc/ | specification, interface, integration notes and review record |
 | runs/ | run table, run records and layout pictures |
 | tests/cases/ | inputs that the checks must reject |
+| tests/fixtures/ | release 1.0's interface table, which the hand-off check compares against |
