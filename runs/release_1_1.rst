@@ -154,7 +154,10 @@ its own output folder, and gave::
 
 The partition's run took 348 s and the top's 743 s. The figures of both
 levels were then written into ``runs/signoff.csv`` by a full ``signoff run
---record`` of each level on the same build.
+--record`` of each level on the same build, each with its own output folder
+(SIGNOFF PASS at both levels, the record check not applicable). The file
+they wrote is byte-identical to the one committed in a02c322 from run T16,
+so it stands as committed.
 
 ``make handoff`` in R6's clone brought both levels up to date, which
 rebuilt nothing, and packed the set in 36 s: 19 files, 151 MB. Its

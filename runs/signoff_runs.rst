@@ -26,7 +26,11 @@ R2    53efcd6  Q10, T10          2 h 8 min   SIGNOFF PASS, 30    SIGNOFF FAIL,
 R3    969850b  Q10, T11          1 h 21 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R4    72378a0  Q10, T11          2 h 5 min   SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R5    421246c  Q10, T11          53 min      SIGNOFF PASS, 30    SIGNOFF PASS, 31
+R6    a02c322  Q10, T16          1 h 36 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
 ====  =======  ================  ==========  ==================  ==================
+
+R6 is the release run of release 1.1, with 8 threads for the top's detailed
+routing and ECO stage as well (Release 1.1, section 1).
 
 R3 started from a copy of R2's build (``dtp_quad/`` and ``dtp_top/``), so
 make ran again only what the changed ECO script feeds: the ECO stage of
