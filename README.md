@@ -12,10 +12,10 @@ are in [doc/interface.rst](doc/interface.rst), the chip integrator's notes
 are in [doc/integration.rst](doc/integration.rst), and the review record is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/dtp_top_routed.png" width="420" alt="dtp_top routed, run T15">
+<img src="runs/dtp_top_routed.png" width="420" alt="dtp_top routed, run T16 of release run R6">
 
-*dtp_top routed (run T15): the four partitions around the spine, the FIFO
-SRAMs at its south end.*
+*dtp_top routed (run T16, from the release run R6): the four partitions
+around the spine, the FIFO SRAMs at its south end.*
 
 ## Releases
 
@@ -113,9 +113,11 @@ handoff`) with its interface held to release 1.0's, and releases 1.0 and
 3,484 fewer after routing, and 12.1 mW less power on the workload.
 
 Open: in release 1.1 the testbench, which is locked, lets four mutants of
-the top and three of the partition survive, although the `mutants` check
-passes its bars (27 of 30 and 19 of 20 at the top). Two of the top's are
-new with the gates ([runs/mutants.rst](runs/mutants.rst)). The kit's
+the top and two of the partition survive in R6, although the `mutants`
+check passes its bars (27 of 30 and 19 of 20 at the top). At the release
+bars, where the partition's own bench does not count and a mutant set aside
+as reaching only an SRAM counts as a survivor, five and three survive. Two
+of the top's are new with the gates ([runs/mutants.rst](runs/mutants.rst)). The kit's
 density rules are not met without metal fill, which the block leaves to the
 chip ([runs/decks.rst](runs/decks.rst)). The top still synthesizes to
 14,552 cells against the estimate of 12,000 (review row R14, missed). The
