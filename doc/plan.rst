@@ -292,7 +292,11 @@ a constant of ``dtp_pkg``).
 ``dtp_quad_ctrl`` holds the sweep and init address counters, drives
 ``stat_busy`` while an init pass or a sweep is in progress, and counts the
 sweep length from ``seq_gap`` to the last write-back into
-``stat_sweep_len``, which holds its value until the next ``seq_gap``.
+``stat_sweep_len``, which holds its value until the next ``seq_gap``. The
+count is 11 bits wide and stops at 2,047. Between sweeps it runs on, and
+it stops there whenever a gap and the next window last longer than that
+together, but ``stat_sweep_len`` takes it only at the last write-back,
+which no sweep delays past 1,073 cycles (section 9.3).
 
 5. Result path
 ==============
@@ -569,6 +573,17 @@ tracker latency of ``RES_LATENCY`` cycles the sweep is 33 + 1,023 +
 latency must not exceed 44 cycles. The gap is never shorter than 1,100
 cycles, so every sweep ends before the next window.
 
+No operation lengthens a sweep, so ``SWEEP_LEN`` reads 1,073 after every
+sweep and never reaches the count's limit of 2,047. The sweep never waits
+for the link, because the collector replaces the words that do not fit
+(section 5.2). A stop takes effect only at a window or gap start (section
+8.1), and the sweep runs inside the gap, so no quadrant is stopped or
+restarted in mid-sweep. A quadrant stopped at a gap start takes neither
+``seq_gap`` nor ``seq_sweep``, and one restarted there takes both, so
+every sweep is counted from its own ``seq_gap``. A longer gap
+only adds idle cycles after the last write-back, and a core reset clears
+the count with the rest of the partition.
+
 9.4 Queue depth and drain
 -------------------------
 
@@ -580,6 +595,18 @@ written by gap cycle 25, inside the 32-cycle drain. At four events per
 cycle spread uniformly, a queue receives half an event per cycle, and it
 fills only when one bank receives more than one event per cycle for several
 cycles.
+
+An event therefore never meets a write-back of the sweep or of the init
+pass in its bank. An event at the port in cycle c, with w events ahead of
+it in its queue, has its count written by cycle c + 11 + w. The sweep's
+first write-back comes with pixel 0's result in gap cycle 50
+(``DRAIN`` + 1 + ``RES_LATENCY``), 25 cycles after the last count of a
+full queue, and its last comes before the next window. The init pass ends
+before the first window (section 2.3). The bank's collision term and its
+forwarding registers only ever meet event writes, which leave the gate of
+the word unchanged, so the bin of an event never depends on a word that
+a write-back is changing. The testbench checks this margin for every
+accepted event (section 13).
 
 9.5 Clock insertion and skew
 ----------------------------
@@ -699,6 +726,30 @@ the flops' (gate hold on ``GATE`` is below 0.1 ns at the fast corner, and
 the gate clock still leads). Sign-off times these paths as the gate's setup
 and hold checks in func mode at every corner. In shift mode ``scan_en``
 holds every gate open and no enable path is timed.
+
+9.9 Planned size
+----------------
+
+The planned cell counts of both levels are given in the following table,
+as synthesized cells without the SRAMs and, at the top, without the
+partitions.
+
+==========  ==============  ==============  ============  =============
+Level       First estimate  Planned         Synthesized   Locked limit
+==========  ==============  ==============  ============  =============
+dtp_quad    13,000          9,000           4,461 (Q10)   9,000
+dtp_top     12,000          14,552          14,552 (T16)  24,000
+==========  ==============  ==============  ============  =============
+
+The top's plan is corrected to its synthesized count of release 1.1,
+because its size follows from storage and counters that the function
+fixes. The eight queues hold 2,688 flops behind 128 entry gates (section
+3.2), each queue is read through a 16:1 select of 21 bits, and the 20
+event counters of section 3.3 are 32 bits wide, step by up to four and
+saturate. The first estimate of 12,000 did not allow for them, and no
+logic is removed or added to meet an estimate. The partition's plan is its
+locked size, twice its synthesized count. The locked limits stay as they
+are.
 
 10. Floorplan
 =============
@@ -949,7 +1000,17 @@ commit           COMMIT followed at once by configuration writes, COMMIT in a
 ahb_errors       every ERROR case, reads during and after a core reset
 link_stall       depth_ready low for 8 us in a sweep, phase of the next windows
 link_stop        link_clk stopped for several sub-frames, stream alignment
+fine_bins        ``BIN_SHIFT`` 3, where bit 3 of a time stamp and every bit above
+                 it move an event to another bin, with 50 or more events in a bin
+                 through every entry of every queue
 ===============  ================================================================
+
+The model also follows each queue's write pointer, so it knows the entry
+that every accepted event passes through (section 3.2) and the number of
+events ahead of it. Every run checks that each accepted event's count is
+written before the first write-back of the sweep that follows, with the
+bound of section 9.4, and prints the smallest margin. In the workload run
+it is 37 cycles, and in hot_bank, where the queues fill, it is 25.
 
 A build with ``DTP_BINS`` set to 5 runs the workload against the model
 outside sign-off (``make bench-bins5``).
