@@ -308,7 +308,7 @@ top-early: $(TOP)/synth.v $(QUAD_VIEWS)
 # Function and continuous integration
 # ------------------------------------------------------------------
 
-.PHONY: ci ci-steps quad-function top-function bench-bins5
+.PHONY: ci ci-steps quad-function top-function bench-bins5 write-back-bad
 
 # Bench, design files and mutants of each level, each in a folder of its own
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
@@ -328,16 +328,31 @@ bench-bins5:
 	mkdir -p $(BINS5)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
 	    +define+DTP_BINS=5 +define+FUNCTIONAL --top-module dtp_top_tb --Mdir $(BINS5) -o bench \
-	    $(dtp_top_RTL) $(SRAM_MODEL)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-	    $(SRAM_MODEL)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	    $(CELL_MODEL)/sg13g2_stdcell.v $(CELL_MODEL)/sg13g2_udp.v \
-	    model/dtp_model.sv tb/dtp_scoreboard.sv tb/dtp_top_tb.sv > $(BINS5)/build.log 2>&1
+	    $(dtp_top_RTL) $(KIT_MODELS) model/dtp_model.sv tb/dtp_scoreboard.sv tb/dtp_top_tb.sv > $(BINS5)/build.log 2>&1
 	$(BINS5)/bench +test=workload +seed=1 +period_ns=8.695 | tee $(BINS5)/run.log
 	grep -qx "BENCH PASS" $(BINS5)/run.log
 	! grep -q "BENCH FAIL" $(BINS5)/run.log
 
+# A sweep without the drain puts the last counts of a full queue among its
+# write-backs, which the bench's write-back check must catch
+WRITE_BACK_BAD := $(BUILD)/write_back_bad
+
+write-back-bad:
+	rm -rf $(WRITE_BACK_BAD)
+	mkdir -p $(WRITE_BACK_BAD)
+	sed -f tests/cases/write_back_bad.sed tb/dtp_scoreboard.sv > $(WRITE_BACK_BAD)/dtp_scoreboard.sv
+	! cmp -s tb/dtp_scoreboard.sv $(WRITE_BACK_BAD)/dtp_scoreboard.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	    +define+FUNCTIONAL --top-module dtp_top_tb --Mdir $(WRITE_BACK_BAD) -o bench \
+	    $(dtp_top_RTL) $(KIT_MODELS) model/dtp_model.sv $(WRITE_BACK_BAD)/dtp_scoreboard.sv tb/dtp_top_tb.sv \
+	    > $(WRITE_BACK_BAD)/build.log 2>&1
+	$(WRITE_BACK_BAD)/bench +test=hot_bank +seed=6 +period_ns=8.695 > $(WRITE_BACK_BAD)/run.log
+	grep -q "^BENCH FAIL" $(WRITE_BACK_BAD)/run.log
+	grep -q "cycles into the sweep's write-backs" $(WRITE_BACK_BAD)/run.log
+	@echo "count among the write-backs caught"
+
 # The steps that CI runs, in order
-CI_STEPS := top-function quad-function bench-bins5 four-state four-state-bad queue-writes queue-writes-bad \
+CI_STEPS := top-function quad-function bench-bins5 write-back-bad four-state four-state-bad queue-writes queue-writes-bad \
             quad-place quad-check quad-check-bad quad-early top-early \
             queue-gates queue-gates-bad top-check top-check-bad
 

@@ -60,7 +60,8 @@
       "+test=commit +seed=7",
       "+test=ahb_errors +seed=8",
       "+test=link_stall +seed=9",
-      "+test=link_stop +seed=10"
+      "+test=link_stop +seed=10",
+      "+test=fine_bins +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

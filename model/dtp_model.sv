@@ -90,8 +90,17 @@ package dtp_model_pkg;
 
     counters_t   count [4];
     int unsigned occupancy[8];
+    int unsigned write_pointer[8];
     longint      queue_full[8];
     int unsigned confidence_capped;
+
+    // Writes of each queue entry, and those whose event fell in a bin
+    longint      entry_writes[8][QUEUE_DEPTH];
+    longint      entry_binned[8][QUEUE_DEPTH];
+
+    // Longest queue wait of the events that each quadrant accepted in the
+    // last cycle, -1 for none
+    int          accepted_wait[4];
 
     // Core reset and init pass
     function void reset();
@@ -105,24 +114,30 @@ package dtp_model_pkg;
         count[q] = '{0, 0, 0, 0, 0};
       end
       for (int i = 0; i < 8; i++) begin
-        occupancy[i]  = 0;
-        queue_full[i] = 0;
+        occupancy[i]     = 0;
+        write_pointer[i] = 0;
+        queue_full[i]    = 0;
+        for (int n = 0; n < QUEUE_DEPTH; n++) begin
+          entry_writes[i][n] = 0;
+          entry_binned[i][n] = 0;
+        end
       end
       confidence_capped = 0;
     endfunction
 
-    // Bank update of one accepted event
-    function void apply(event_t e, config_t c);
+    // Bank update of one accepted event, 1 when it falls in a bin
+    function bit apply(event_t e, config_t c);
       int unsigned q   = quadrant_of(e.pixel);
       int unsigned p   = local_of(e.pixel);
       int unsigned bin = ((e.stamp - gate[q][p]) & 12'hFFF) >> c.bin_shift;
 
-      if (bin >= BINS) return;
+      if (bin >= BINS) return 0;
       if (histogram[q][p][bin] == 255) begin
         count[q].lost_sat = saturated_add(count[q].lost_sat, 1);
-        return;
+        return 1;
       end
       histogram[q][p][bin]++;
+      return 1;
     endfunction
 
     // One port cycle with the window flag taken with the lanes
@@ -134,6 +149,7 @@ package dtp_model_pkg;
         free_entries[i] = QUEUE_DEPTH - occupancy[i];
         taken[i]        = 0;
       end
+      for (int q = 0; q < 4; q++) accepted_wait[q] = -1;
 
       foreach (lanes[k]) begin
         int unsigned q = quadrant_of(lanes[k].pixel);
@@ -146,14 +162,21 @@ package dtp_model_pkg;
           count[q].lost_full = saturated_add(count[q].lost_full, 1);
           queue_full[i]++;
         end else begin
+          // Rank k of the cycle goes to entry (write pointer + k) mod 16, and
+          // waits behind the occupancy and the earlier ranks
+          int unsigned n = (write_pointer[i] + taken[i]) % QUEUE_DEPTH;
+          int          wait_cycles = occupancy[i] + taken[i];
           taken[i]++;
           count[q].events = saturated_add(count[q].events, 1);
-          apply(lanes[k], c);
+          entry_writes[i][n]++;
+          if (apply(lanes[k], c)) entry_binned[i][n]++;
+          if (wait_cycles > accepted_wait[q]) accepted_wait[q] = wait_cycles;
         end
       end
 
       for (int i = 0; i < 8; i++) begin
-        occupancy[i] = occupancy[i] + taken[i] - (occupancy[i] > 0 ? 1 : 0);
+        occupancy[i]     = occupancy[i] + taken[i] - (occupancy[i] > 0 ? 1 : 0);
+        write_pointer[i] = (write_pointer[i] + taken[i]) % QUEUE_DEPTH;
       end
     endfunction
 

@@ -62,6 +62,12 @@ package dtp_scoreboard_pkg;
   // first window, when the reload beats the init pass
   localparam int FIRST_WINDOW   = 550;
 
+  // An accepted event's count is written at most EVENT_WRITTEN cycles after
+  // its port cycle, plus its wait in the queue. The sweep's first write-back
+  // comes in gap cycle FIRST_WRITE_BACK, with pixel 0's result.
+  localparam int EVENT_WRITTEN    = 11;
+  localparam int FIRST_WRITE_BACK = DRAIN + 1 + RES_LATENCY;
+
   // Commit load check, in core cycles from the end of the COMMIT data phase.
   // An hclk reset before LOAD_DROP always drops the load, one after
   // LOAD_KEEP never does, and the bench keeps out of the span between.
@@ -162,6 +168,9 @@ package dtp_scoreboard_pkg;
     bit            stream_done;
     longint        queue_losses[8];
     longint        confidence_capped;
+    longint        entry_writes[8][QUEUE_DEPTH];
+    longint        entry_binned[8][QUEUE_DEPTH];
+    int            write_back_margin = 1 << 30;
 
     function new(real period);
       core_period = period;
@@ -441,6 +450,7 @@ package dtp_scoreboard_pkg;
           if (s > 0) begin
             for (int q = 0; q < 4; q++) stopped[q] = stopped_after(change_key[q], change_value[q], 2 * s);
             model.cycle(lanes, cycle_window[c], stopped, active[s]);
+            if (frames[s - 1].gap_cycle >= 0) check_write_back(e, c, frames[s - 1].gap_cycle, model.accepted_wait);
           end
 
           foreach (counter_reads[k]) begin
@@ -478,6 +488,39 @@ package dtp_scoreboard_pkg;
       final_count = model.count;
       foreach (queue_losses[i]) queue_losses[i] += model.queue_full[i];
       confidence_capped += model.confidence_capped;
+      for (int i = 0; i < 8; i++) begin
+        for (int n = 0; n < QUEUE_DEPTH; n++) begin
+          entry_writes[i][n] += model.entry_writes[i][n];
+          entry_binned[i][n] += model.entry_binned[i][n];
+        end
+      end
+    endfunction
+
+    function void check_entries(int wanted);
+      longint fewest = -1;
+      for (int i = 0; i < 8; i++) begin
+        for (int n = 0; n < QUEUE_DEPTH; n++) begin
+          if (fewest < 0 || entry_binned[i][n] < fewest) fewest = entry_binned[i][n];
+          if (entry_binned[i][n] < wanted)
+            fail($sformatf("queue %0d entry %0d took %0d events in a bin, %0d wanted", i, n, entry_binned[i][n], wanted));
+        end
+      end
+      $display("every queue entry took %0d or more events in a bin", fewest);
+    endfunction
+
+    // No event may meet a sweep write-back of its word, since the bank
+    // forwards only event writes. Every count of a window must therefore be
+    // written before the first write-back of the sweep that follows.
+    function void check_write_back(int e, longint c, longint gap_cycle, int accepted_wait[4]);
+      for (int q = 0; q < 4; q++) begin
+        int margin;
+        if (accepted_wait[q] < 0) continue;
+        margin = int'(gap_cycle + FIRST_WRITE_BACK - (c + EVENT_WRITTEN + accepted_wait[q]));
+        if (margin < write_back_margin) write_back_margin = margin;
+        if (margin <= 0)
+          fail($sformatf("epoch %0d quadrant %0d event of port cycle %0d, %0d cycles before the gap, written %0d cycles into the sweep's write-backs",
+                         e, q, c, gap_cycle - c, 1 - margin));
+      end
     endfunction
 
     // Edges from the first core_clk edge after the release to the first

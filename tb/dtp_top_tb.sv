@@ -702,6 +702,9 @@ module dtp_top_tb;
     subset_size  = size;
   endtask
 
+  // Events in a bin that the fine_bins run needs in every queue entry
+  localparam int ENTRY_EVENTS = 50;
+
   task automatic finish(string name);
     logic [31:0] value;
     bit          error;
@@ -757,6 +760,10 @@ module dtp_top_tb;
       if (log.confidence_capped == 0) fail("no result reached the confidence cap");
     end
 
+    // Every entry of every queue takes events that land in a bin, so a time
+    // bit stored in any entry moves one of them
+    if (name == "fine_bins") log.check_entries(ENTRY_EVENTS);
+
     if (name == "workload") begin
       longint accepted = 0;
       for (int q = 0; q < 4; q++) accepted += counter[q][0];
@@ -765,6 +772,7 @@ module dtp_top_tb;
       $display("FIGURE sweep_cycles %0d", longest);
     end
 
+    $display("counts written %0d or more cycles before a sweep write-back", log.write_back_margin);
     $display("run %s: %0d sub-frames in %0d epochs, %0d stream words, %0d cycles", name, log.sweeps.size(),
              log.epoch_count, log.words.size(), core_cycles);
     if (name == "stops" && core_cycles >= STOPS_CYCLE_BOUND)
@@ -794,7 +802,6 @@ module dtp_top_tb;
       read_quiet(ADDR_SUBFRAME);
     end
     wait_subframes(4);
-    finish("workload");
   endtask
 
   int hclk_stops = 0;
@@ -896,7 +903,6 @@ module dtp_top_tb;
     $display("hclk stopped %0d times, link_clk stopped %0d times", hclk_stops, link_stops);
     if (hclk_stops < CLOCK_STOPS) fail($sformatf("hclk stopped only %0d times", hclk_stops));
     if (link_stops < CLOCK_STOPS) fail($sformatf("link_clk stopped only %0d times", link_stops));
-    finish("stops");
   endtask
 
   // Core reset alone, in a window, in a sweep, from CTRL, with words stored
@@ -964,7 +970,6 @@ module dtp_top_tb;
     log.hclk_idle[$].to_ns = now();
     bus_held = 0;
     wait_subframes(2);
-    finish("core_reset");
   endtask
 
   // hclk reset alone after an odd number of commits, first-cycle accesses (R7, R10)
@@ -1022,7 +1027,6 @@ module dtp_top_tb;
       commit(make_config(600 + 10 * i, 1110 + i, 6, 6 + i, 2, 3));
       wait_subframes(1);
     end
-    finish("hclk_reset");
   endtask
 
   // Link reset alone with 490 words stored, core_clk stopped through one (R6)
@@ -1073,7 +1077,6 @@ module dtp_top_tb;
     if (!error) fail("PAD_WORDS read under CTRL.LINK_RESET ended OKAY");
     write_register(ADDR_CTRL, 32'h0);
     wait_subframes(2);
-    finish("link_reset");
   endtask
 
   // Every queue to overflow in turn, all lanes on one bank, saturated bins and
@@ -1117,7 +1120,6 @@ module dtp_top_tb;
     hot_stamp  = 4064;
     hot_spread = 96;
     wait_window_start();
-    finish("hot_bank");
   endtask
 
   // COMMIT followed at once by a configuration write, and in a sweep (R2)
@@ -1157,7 +1159,6 @@ module dtp_top_tb;
       wait_commit_applied();
     end
     wait_subframes(1);
-    finish("commit");
   endtask
 
   // Error responses and accesses around a core reset (R7)
@@ -1248,7 +1249,14 @@ module dtp_top_tb;
     join
     bus_held = 0;
     wait_subframes(1);
-    finish("ahb_errors");
+  endtask
+
+  // Bin shift 3, where bit 3 of a time stamp and every bit above it move an
+  // event to another bin, with traffic through every entry of every queue
+  task automatic run_fine_bins();
+    start_subset(make_config(1000, 1100, 3, 2, 7, 2), 100, 512);
+    ready_percent = 90;
+    wait_subframes(5);
   endtask
 
   // depth_ready low for 8 us in one sweep, then ten windows (R1)
@@ -1262,7 +1270,6 @@ module dtp_top_tb;
     #(8000.0);
     ready_held_low = 0;
     wait_subframes(10);
-    finish("link_stall");
   endtask
 
   // link_clk stopped for several sub-frames
@@ -1276,7 +1283,6 @@ module dtp_top_tb;
     wait_core(300);
     link_running = 1;
     wait_subframes(3);
-    finish("link_stop");
   endtask
 
   // ------------------------------------------------------------------
@@ -1317,11 +1323,13 @@ module dtp_top_tb;
       "ahb_errors": run_ahb_errors();
       "link_stall": run_link_stall();
       "link_stop":  run_link_stop();
+      "fine_bins":  run_fine_bins();
       default: begin
         $display("BENCH FAIL unknown run %s", name);
         $finish;
       end
     endcase
+    finish(name);
   end
 
 endmodule
