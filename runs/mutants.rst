@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. mutants.rst   Surviving mutants of releases 1.0 and 1.1
+.. mutants.rst   Surviving mutants of releases 1.0 to 1.2
 .. ------------------------------------------------------------------
 
-==========================================
-Surviving mutants of releases 1.0 and 1.1
-==========================================
+========================================
+Surviving mutants of releases 1.0 to 1.2
+========================================
 
 1. Result
 =========
@@ -148,3 +148,129 @@ Release 1.0's dtp_top 13, the test enable of a quadrant gate, is no longer
 drawn. The bench is locked in this release, so dtp_top 0 and 12 are listed
 here for a later change of the bench. A run with BIN_SHIFT 3 and traffic
 on every queue is the first test to try for dtp_top 0.
+
+5. Release 1.2
+==============
+
+Release 1.2 changes the testbench and the model, not the design. The RTL
+is that of release 1.1, so the draw of both levels is the same. Three
+changes were made, one for each survivor that a legal stimulus can reach
+or that needed a check.
+
+- The model follows each queue's write pointer (specification, section
+  3.2), so it knows the entry that every accepted event passes through and
+  the number of events ahead of it. It counts, for each entry, the events
+  that land in a bin.
+- A new run, fine_bins, uses ``BIN_SHIFT`` 3, where bit 3 of a time stamp
+  is the low bit of the bin index and every higher bit also moves the
+  event. It sends four events per cycle to 512 pixels for five sub-frames
+  of 1,000 window cycles, and fails unless every one of the 128 entries
+  takes 50 or more events in a bin. In the release run R7 every entry took
+  73 or more.
+- Every run checks that each accepted event's count is written before the
+  first write-back of the sweep that follows, with the bound of the
+  specification's section 9.4, and prints the smallest margin. The bad
+  case ``make write-back-bad`` builds the bench with a scoreboard whose
+  sweep has no drain and runs hot_bank, which must fail with the check's
+  message. It runs in CI.
+
+The counts of both levels before and after are given in the following
+table. The normal draw is that of ``make signoff``, where the partition's
+own bench counts as an extra bench. At the release bars of
+``signoff run --release`` only the design's own bench counts, and a mutant
+that sign-off set aside as changing only an SRAM's pins or unused reads
+counts as a survivor.
+
+========  ========================  ==============  ==============
+Level     Figure                    Release 1.1     Release 1.2
+========  ========================  ==============  ==============
+dtp_quad  Lines covered             236 of 236      236 of 236
+dtp_quad  Branches covered          67 of 67        67 of 67
+dtp_quad  All modules, normal       30 of 30        30 of 30
+dtp_quad  Control logic, normal     18 of 20        18 of 20
+dtp_quad  All modules, release      29 of 30        29 of 30
+dtp_quad  Control logic, release    18 of 20        18 of 20
+dtp_top   Lines covered             839 of 841      839 of 841
+dtp_top   Branches covered          305 of 306      305 of 306
+dtp_top   All modules, normal       27 of 30        28 of 30
+dtp_top   Control logic, normal     19 of 20        19 of 20
+dtp_top   All modules, release      27 of 30        28 of 30
+dtp_top   Control logic, release    18 of 20        18 of 20
+========  ========================  ==============  ==============
+
+The bars are 26 of 30 and 14 of 20 at both levels. Release 1.1's figures
+come from its release run R6 and ``signoff run --release`` on R6's build,
+and run R6a, a repeat of R6 on a later commit with the same design and
+bench, gave the same normal draw. Release 1.2's come from its release run
+R7 and ``signoff run --release`` on R7's build.
+
+The seven survivors of release 1.1 are given in the following table, with
+what became of each.
+
+===============================================  ==================================================
+Survivor                                         Release 1.2
+===============================================  ==================================================
+dtp_top 0: bit 3 of entry 81's time inverted     Caught by fine_bins. Word 219 of the first
+(rtl/dtp_distributor.sv:171)                     sub-frame differs from the model in quadrant 2's
+                                                 field. Entry 81 is entry 1 of queue 5 (quadrant
+                                                 2, bank 1).
+dtp_top 6: ``u_quad3.u_ctrl.gap_count[9]``       Listed. The bit is stuck on the path that holds
+stuck at 0 (rtl/dtp_quad_ctrl.sv:115)            the count at 2,047. No legal operation makes a
+                                                 sweep last past 1,073 cycles (specification,
+                                                 sections 4.6 and 9.3): the sweep never waits for
+                                                 the link, stops act only at window and gap
+                                                 starts, a longer gap only adds idle cycles after
+                                                 the sweep, and every sweep is counted from its
+                                                 own ``seq_gap``.
+dtp_quad 99: ``&gap_count`` stuck at 0           Listed, for the same reason. ``stat_sweep_len``
+(rtl/dtp_quad_ctrl.sv:114)                       takes the count only at the last write-back.
+dtp_quad 93: ``write_valid_q`` stuck at 0 in     Listed, with a check that its condition never
+the collision term of ``u_bank0``                occurs. Only an event that meets an init or sweep
+(rtl/dtp_bank.sv:55)                             write-back of its word would differ, and the
+                                                 drain keeps the two apart (specification, section
+                                                 9.4). Every run checks the margin, whose smallest
+                                                 value in R7 was 25 cycles, in hot_bank.
+dtp_top 12: clock of entry 95's gate inverted    Listed. The entry is written half a cycle early
+at its ``CLK`` pin (rtl/dtp_clock_gate.sv:12)    with the same data. A write goes only to a free
+                                                 entry, and a queue reads an entry that is being
+                                                 written only while it is empty, with
+                                                 ``evt_valid`` low. The partition takes nothing
+                                                 from an invalid event, so no port changes in
+                                                 zero-delay simulation.
+dtp_top 99: ``u_quad2.u_tracker.fetched_valid``  Listed. The partition's reset is released two
+never reset (rtl/dtp_tracker.sv:40)              synchronizer edges and two pipeline edges after
+                                                 the pin, with the quadrant gates held open
+                                                 (specification, section 7.2), and the register
+                                                 takes the cleared ``fetch_valid`` on the first of
+                                                 them. Only a reset asserted and released with no
+                                                 core_clk edge, which needs test mode with its
+                                                 reset bypass, could show it. That is outside the
+                                                 two modes that the specification defines.
+dtp_top 110: the bank's read enable stuck at 1   Listed, at the release bars only, where a mutant
+(rtl/dtp_bank.sv:56)                             set aside counts. It adds SRAM reads whose data
+                                                 no output uses: an idle read is never selected,
+                                                 and a read that meets a write of its word is
+                                                 replaced by a forwarding register.
+dtp_quad 13: ``u_ctrl.last_init`` inverted       Listed, at the release bars only. The partition
+(rtl/dtp_quad_ctrl.sv:102)                       bench catches it, but sign-off counts only the
+                                                 design's own bench at a release. At the top
+                                                 ``stat_busy`` feeds only the first-window
+                                                 condition, whose own count of the init pass
+                                                 (544 cycles) already ends after every
+                                                 partition's 512 init writes, so no top port
+                                                 changes.
+===============================================  ==================================================
+
+Each listed survivor was also tried against a stimulus, and none changed a
+port. dtp_top 12 survives fine_bins, which writes entry 95 many times, much
+of it into an empty queue. For dtp_top 99, a copy of the core_reset run
+stopped core_clk in mid-sweep, asserted and released the core reset while
+it was stopped, and then restarted the clock. The mutant passed, and the
+copy was not kept. dtp_quad 13 survives the core_reset run, which holds
+hclk stopped through a core reset and the init pass, so that the first
+window waits on the reload and not on the init count.
+
+No new test found a design fault, so ``tb/pending`` holds nothing. In R7
+the bench's eleven runs took 5.4 s of simulation on the RTL, against the
+limit of 40 s.
+

@@ -93,3 +93,8 @@ every other check, and its area is given to the five figures that the run
 printed. T16 is T15's routed database through the changed ECO
 stage. The utilization of T12 to T16 is taken over the free core of T6, as
 for T7 to T11.
+
+The release runs R6 and R7, ``make signoff`` of commits a02c322 and
+293fd4e from empty build folders, rebuilt Q10 and T16 byte for byte, so
+they have no rows of their own (Release 1.1, section 2, and Release 1.2,
+section 2).

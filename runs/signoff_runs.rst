@@ -27,10 +27,23 @@ R3    969850b  Q10, T11          1 h 21 min  SIGNOFF PASS, 30    SIGNOFF PASS, 3
 R4    72378a0  Q10, T11          2 h 5 min   SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R5    421246c  Q10, T11          53 min      SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R6    a02c322  Q10, T16          1 h 36 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
+R6a   fa93db7  Q10, T16          not taken   SIGNOFF PASS, 30    SIGNOFF PASS, 31
+R7    293fd4e  Q10, T16          1 h 39 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
 ====  =======  ================  ==========  ==================  ==================
 
 R6 is the release run of release 1.1, with 8 threads for the top's detailed
 routing and ECO stage as well (Release 1.1, section 1).
+
+R6a repeated release 1.1's design before the bench of release 1.2 was
+written, to confirm that it still builds and signs off as recorded. Commit
+fa93db7 adds records to a02c322 and changes no design, bench or flow file.
+The partition's timing views are already written in a session of their own
+for each corner, as the sign-off command's notes on closing now ask.
+R6a rebuilt R6's databases byte for byte, passed sign-off at both levels,
+and ended with "signoff: 19 passed, 0 failed" and the same check lines as
+R6. Its timer was stopped by mistake while the flow ran, so its wall time
+was not taken, and it ran beside other work. R7 is the release run of
+release 1.2 (Release 1.2, section 1).
 
 R3 started from a copy of R2's build (``dtp_quad/`` and ``dtp_top/``), so
 make ran again only what the changed ECO script feeds: the ECO stage of
