@@ -32,7 +32,10 @@ of 1.0, and ``make handoff`` compares the top's LEF and both mode SDC
 files with release 1.0's (``make handoff-interface``). Inside the top,
 each of the distributor's 128 queue entries is clocked through a clock
 gate of its own, so the top has fewer cells and less power, as given in
-the following sections.
+the following sections. Release 1.2 changes only the testbench and the
+reference model. Its set is built from the same databases as release
+1.1's, and its files differ only in the date line of each SPEF file and
+the time stamps of the GDS files.
 
 The files of the set are given in the following table.
 
@@ -458,8 +461,8 @@ the model, the window and gap lengths, the first window after the core reset,
 SWEEP_LEN, and the DROPPED_WORDS, PAD_WORDS and DISCARD_WORDS that the stream
 implies. It fails when a quadrant clock, hclk or link_clk has fewer than 20
 stops, and when the run takes 50,000 core cycles or more. On the netlists of
-the release run R6 (Q10 and T16) it passed as follows, with the same cycle
-counts as in release 1.0::
+the release runs R6 and R7 (Q10 and T16) it passed as follows, with the
+same cycle counts as in release 1.0::
 
     PASS stops on netlists: 41174 core cycles, core_reset 20125, hclk_reset 51743, link_reset 14533, every stream word as the model gives it
 

@@ -52,23 +52,23 @@ The search now reaches 600 um. The SRAM clock pins still arrive within
 The figures of both runs are given in the following table. Slack and clock
 figures are those of the sign-off runs, with extracted parasitics.
 
-==================================  ==================  ==================
-Figure                              Q7                  Q8
-==================================  ==================  ==================
-Die                                 913.92 x 1,081.08   901.44 x 1,081.08
-Utilization, plan's measure         49.9%               52.2%
+==================================  ====================  ====================
+Figure                              Q7                    Q8
+==================================  ====================  ====================
+Die                                 913.92 x 1,081.08     901.44 x 1,081.08
+Utilization, plan's measure         49.9%                 52.2%
 Setup slack func slow / typ / fast  +0.619/+2.237/+2.925  +0.678/+2.154/+2.870
 Hold slack func slow / typ / fast   +0.251/+0.145/+0.087  +0.325/+0.189/+0.111
-Setup slack shift slow              +25.740             +25.616
-Hold slack shift fast               +0.087              +0.111
-Clock latency (sign-off)            1.317 ns            1.374 ns
-Clock skew (sign-off)               0.224 ns            0.187 ns
-Port skew                           0.059 ns            0.082 ns
-Static IR drop                      0.14%               0.08%
-DRC markers, LVS                    0, pass             0, pass
-Power on the workload               20.0 mW             20.0 mW
-Verdict                             SIGNOFF PASS        SIGNOFF PASS
-==================================  ==================  ==================
+Setup slack shift slow              +25.740               +25.616
+Hold slack shift fast               +0.087                +0.111
+Clock latency (sign-off)            1.317 ns              1.374 ns
+Clock skew (sign-off)               0.224 ns              0.187 ns
+Port skew                           0.059 ns              0.082 ns
+Static IR drop                      0.14%                 0.08%
+DRC markers, LVS                    0, pass               0, pass
+Power on the workload               20.0 mW               20.0 mW
+Verdict                             SIGNOFF PASS          SIGNOFF PASS
+==================================  ====================  ====================
 
 3. Unchecked
 ============

@@ -12,10 +12,11 @@ are in [doc/interface.rst](doc/interface.rst), the chip integrator's notes
 are in [doc/integration.rst](doc/integration.rst), and the review record is
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/dtp_top_routed.png" width="420" alt="dtp_top routed, run T16 of release run R6">
+<img src="runs/dtp_top_routed.png" width="420" alt="dtp_top routed, run T16, rebuilt by release runs R6 and R7">
 
-*dtp_top routed (run T16, from the release run R6): the four partitions
-around the spine, the FIFO SRAMs at its south end.*
+*dtp_top routed (run T16, which the release runs R6 and R7 rebuilt byte
+for byte): the four partitions around the spine, the FIFO SRAMs at its
+south end.*
 
 ## Releases
 
@@ -25,6 +26,7 @@ Each release is named by its commit. The repository holds no tags.
 |---|---|---|
 | 1.0 | `72378a0` | first release, both levels signed off (run R4) |
 | 1.1 | `a02c322` | each of the top's 128 queue entries clocked through its own gate, in place of 2,688 hold muxes; fewer cells and less power, same function, ports and interface (run R6) |
+| 1.2 | `293fd4e` | the testbench and model only: a run at bin shift 3 through every queue entry, and a check in every run that no count meets a sweep write-back; one more mutant of the top caught, the design and its layout unchanged (run R7) |
 
 Release 1.0 stays buildable from its commit: check out `72378a0` into a
 fresh folder, link `build/` to an empty folder, and run `make signoff`, then
@@ -34,27 +36,58 @@ model and limits equal the locked ones, but the partition's bench
 so `signoff lock` on a fresh checkout of it fails on that one file. The
 rebuild of release 1.0 was not run again for this release.
 
-## Status of release 1.1
+## Status of release 1.2
 
-Release 1.1 is built from commit `a02c322`. Run R6, one `make signoff` on a
-clean checkout of that commit with `build/` linked to an empty folder,
-rebuilt both levels from synthesis to GDS in 1 h 36 min and gave SIGNOFF PASS
-for `dtp_quad` (30 checks) and `dtp_top` (31 checks). Every
-project check and every bad case passed (`signoff: 19 passed, 0 failed`, nine bad cases caught), and `signoff/pending`
-is empty. `signoff run --release` then passed at both levels, `make
-handoff` packed the hand-off set, and its interface equals release 1.0's.
-The partition was rebuilt byte for byte as in release 1.0. The release is
-recorded in [runs/release_1_1.rst](runs/release_1_1.rst), the runs that led
-to it in [runs/dtp_top_gates.rst](runs/dtp_top_gates.rst), and release 1.0
-in [runs/release.rst](runs/release.rst). The figures below come from commit
-`a02c322`. Later commits add records and documents only.
+Release 1.2 is built from commit `293fd4e`. It changes the testbench and the
+model only. The RTL, constraints and flow are those of release 1.1, and so
+are the layout and the hand-off set. Run R7, one `make signoff` on a clean
+checkout of that commit with `build/` linked to an empty folder, rebuilt
+both levels from synthesis to GDS in 1 h 39 min and gave SIGNOFF PASS for
+`dtp_quad` (30 checks) and `dtp_top` (31 checks). Every project check and
+every bad case passed (`signoff: 19 passed, 0 failed`, nine bad cases
+caught), and `signoff/pending` is empty.
+`signoff run --release` then passed at both levels, and `make handoff`
+packed the hand-off set with its interface equal to release 1.0's. R7's
+final databases, netlists, LEF and Liberty views are byte-identical to
+R6's, its SPEF files differ only in their date lines and its GDS files only
+in their time stamps, and every sign-off figure but the mutant count and
+the bench's run time equals R6's. The release is recorded in
+[runs/release_1_2.rst](runs/release_1_2.rst), its mutants in
+[runs/mutants.rst](runs/mutants.rst), release 1.1 in
+[runs/release_1_1.rst](runs/release_1_1.rst) and release 1.0 in
+[runs/release.rst](runs/release.rst). The mutant counts below come from
+R7 on commit `293fd4e`, and the figures of the targets table from R6 on
+commit `a02c322`, which R7 reproduced. Later commits than `293fd4e` add
+records and documents only.
+
+The mutants that the testbench catches are given in the following table.
+The normal draw is that of `make signoff`, where the partition's own bench
+counts as an extra bench. At the release bars of `signoff run --release`
+only the design's own bench counts, and a mutant that sign-off set aside as
+changing only an SRAM's pins or unused reads counts as a survivor.
+
+| Level and draw | Bars | Release 1.1 (R6) | Release 1.2 (R7) |
+|---|---|---|---|
+| dtp_quad, normal | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| dtp_quad, release bars | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| dtp_top, normal | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| dtp_top, release bars | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+
+The new run fine_bins catches dtp_top 0, bit 3 of a queue entry's time.
+The other six survivors stay listed, each with the reason from the
+specification or the RTL that no legal stimulus at a block port reaches it
+(Surviving mutants of releases 1.0 to 1.2, section 5). Coverage is
+unchanged: 100% of lines and branches in the partition, and 839 of 841
+lines and 305 of 306 branches at the top.
 
 ## Targets and results
 
 The figures below come from the release run R6 on commit `a02c322`
 (partition run Q10, top run T16), beside those of release 1.0 (run R4,
-partition Q10, top T11). Slack and clock figures are sign-off's, on
-extracted parasitics, unless a project check is named.
+partition Q10, top T11). Release 1.2's run R7 rebuilt R6's layout byte for
+byte and gave the same figures, so the release 1.1 column also stands for
+release 1.2. Slack and clock figures are sign-off's, on extracted
+parasitics, unless a project check is named.
 
 | Target | Specification | Release 1.0 (R4) | Release 1.1 (R6) | Run |
 |---|---|---|---|---|
@@ -82,9 +115,9 @@ extracted parasitics, unless a project check is named.
 | Top wire length | none | 2,000,476 um | 2,167,619 um | T16 |
 | Placed cells of both levels | about 64,000 | 58,937 | 55,453 | Q10, T16 |
 | Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | Q10 |
-| Top cells | about 12,000 | 17,364 synthesized | 14,552 synthesized | T16 |
-| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | R6, handoff-interface |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | Q10, T16 |
+| Top cells | about 12,000, planned size corrected to 14,552 | 17,364 synthesized | 14,552 synthesized | T16 |
+| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | R6 and R7, handoff-interface |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | Q10, T16, release runs R6 and R7 |
 
 Power is taken at the typical corner on the workload run's activity, with
 each partition counted at the 20.0 mW of its own run. The top's own logic
@@ -100,32 +133,38 @@ R14, and with the specification and its review first (review rows G1 to
 G5).
 
 Closed: specification, interface and integration notes, reference model and
-testbench (ten runs, all passing on RTL and on the netlists of both levels),
+testbench (eleven runs, all passing on RTL and on the netlists of both levels),
 mutant and coverage checks of both levels in CI, the RTL of every unit,
 constraints of both levels and modes, the flow of both levels from synthesis
 to GDS with its ECO stage, the floorplan checks of both levels in CI,
-sign-off of both levels from an empty build folder (R4 and R6), the
+sign-off of both levels from an empty build folder (R4, R6 and R7), the
 shift-mode clock balance, port buffers, the FIFO SRAM pins, hold on
 extracted parasitics, flat timing on joined parasitics at the slow, typical
 and fast corners, the kit's stricter antenna deck, the hand-off set (`make
-handoff`) with its interface held to release 1.0's, and releases 1.0 and
-1.1. Release 1.1's own targets are met: 2,812 fewer synthesized top cells,
-3,484 fewer after routing, and 12.1 mW less power on the workload.
+handoff`) with its interface held to release 1.0's, and releases 1.0,
+1.1 and 1.2. Release 1.1's own targets are met: 2,812 fewer synthesized top
+cells, 3,484 fewer after routing, and 12.1 mW less power on the workload.
+Release 1.2 gives each survivor of release 1.1 a test or a reason: the
+fine_bins run catches dtp_top 0, every run checks the margin that keeps an
+event from meeting a write-back (dtp_quad 93), and the specification states
+why no sweep reaches the sweep counter's limit (dtp_top 6, dtp_quad 99).
+The top's planned size is corrected to its synthesized count of 14,552
+cells (specification, section 9.9; review row R14).
 
-Open: in release 1.1 the testbench, which is locked, lets four mutants of
-the top and two of the partition survive in R6, although the `mutants`
-check passes its bars (27 of 30 and 19 of 20 at the top). At the release
-bars, where the partition's own bench does not count and a mutant set aside
-as reaching only an SRAM counts as a survivor, five and three survive. Two
-of the top's are new with the gates ([runs/mutants.rst](runs/mutants.rst)). The kit's
-density rules are not met without metal fill, which the block leaves to the
-chip ([runs/decks.rst](runs/decks.rst)). The top still synthesizes to
-14,552 cells against the estimate of 12,000 (review row R14, missed). The
-top's wire is 8% longer than in release 1.0, since the scan chains now keep
-each queue entry's flops together. The SPEF files of each level carry one
-nominal extraction, which sign-off and the ECO stage scale by corner, and
-so flat timing reads the files as written. Each run record in
-[runs/](runs/) lists what it left unchecked.
+Open: three mutants of the top and two of the partition survive at the
+normal draw, and four and three at the release bars, although the
+`mutants` check passes its bars at both levels. None is
+reached by a legal stimulus at a block port in zero-delay simulation, and
+each is listed with its reason in
+[runs/mutants.rst](runs/mutants.rst). The kit's density rules are not met
+without metal fill, which the block leaves to the chip
+([runs/decks.rst](runs/decks.rst)); the decks were not run again on R7's
+GDS, which differs from R6's only in its time stamps. The top's wire is 8%
+longer than in release 1.0, since the scan chains keep each queue entry's
+flops together. The SPEF files of each level carry one nominal extraction,
+which sign-off and the ECO stage scale by corner, and so flat timing reads
+the files as written. Each run record in [runs/](runs/) lists what it left
+unchecked.
 
 ## Build and test
 
@@ -136,7 +175,8 @@ the IHP SG13G2 PDK in `$PDK_ROOT`. The test command is
     make ci
 
 which runs the bench, mutants and coverage of both levels through
-`signoff`, the five-bin workload against the model, the four-state
+`signoff`, the five-bin workload against the model, the bad case of the
+bench's write-back check (a sweep without the drain), the four-state
 simulation and its bad case, the simulation of the distributor's queue
 entry writes and its bad case, the partition flow through placement with
 its floorplan and scan check and the bad case that the check must catch,
