@@ -1009,8 +1009,9 @@ The model also follows each queue's write pointer, so it knows the entry
 that every accepted event passes through (section 3.2) and the number of
 events ahead of it. Every run checks that each accepted event's count is
 written before the first write-back of the sweep that follows, with the
-bound of section 9.4, and prints the smallest margin. In the workload run
-it is 37 cycles, and in hot_bank, where the queues fill, it is 25.
+bound of section 9.4, and prints the smallest margin. In the release run
+R7 it was 37 cycles in the workload run and 25 in hot_bank, where the
+queues fill.
 
 A build with ``DTP_BINS`` set to 5 runs the workload against the model
 outside sign-off (``make bench-bins5``).
