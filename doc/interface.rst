@@ -115,47 +115,76 @@ with wait states until the value returns. Such a read ends with ERROR when
 its domain is in reset at the request or enters reset before the value
 returns.
 
+Each statistics counter also answers at an alias, 0x200 above its own
+address. An alias is read-only, and a write to it ends with ERROR, as a
+write to the counter does. A read at an alias returns the counter's value
+and restarts the counter on the edge of its domain's clock at which that
+value is taken for the reply (Carmel-DTP depth tracker specification,
+section 14.1). A read at the plain address restarts nothing. Software that
+reads the plain address and subtracts its last reading therefore gets
+wrong counts once any agent reads an alias. A dump of the map from 0x000
+to 0x3FC reads every alias and restarts all 23 counters.
+
+From release 1.3 the held read address has no reset, and hresetn must be
+held low for at least one hclk cycle (20 ns). No transfer after the
+release can then change the held address while the core end can still
+take a value for a read that the reset cut (Carmel-DTP depth tracker
+specification, section 14.1). Reads of PAD_WORDS after an hclk reset
+with link_clk stopped follow the rule given in section 4.
+
 3.2 Registers
 -------------
 
 The registers are listed in the following table.
 
-=======  =============  ======  ====  ===========  =========================================
-Address  Name           Domain  Dir   Reset        Fields
-=======  =============  ======  ====  ===========  =========================================
-0x000    ID             hclk    R     0x44545031   constant
-0x004    CTRL           hclk    RW    0x00000000   [0] CORE_RESET, [1] LINK_RESET
-0x008    COMMIT         hclk    W     -            any write commits the configuration
-0x00C    QUAD_STOP      hclk    RW    0x00000000   [3:0] stop request of quadrant q
-0x010    SF_ACCUM       hclk    RW    0x000007D0   [15:0] window length in core cycles
-0x014    SF_GAP         hclk    RW    0x000004B0   [15:0] gap length in core cycles
-0x018    TRACK          hclk    RW    0x00000484   [2:0] BIN_SHIFT, [7:4] GAIN,
-                                                   [10:8] LOSS_COUNT
-0x01C    LOCK_THRESH    hclk    RW    0x00000008   [10:0] hit threshold on the total count
-0x040    STATUS         core    R     0x00000000   [15:0] sub-frame that took the last
-                                                   commit, [16] pending copy valid,
-                                                   [17] init pass or reload in progress
-0x044    SUBFRAME       core    R     0x00000000   [15:0] current sub-frame number
-0x050    QSTAT0         core    R     0x00000000   [0] STOPPED, [1] BOUNDARY (0 window
-0x054    QSTAT1                                    start, 1 gap start) and [31:16]
-0x058    QSTAT2                                    sub-frame of the last change
+=======  ===================  ======  ====  ===========  =========================================
+Address  Name                 Domain  Dir   Reset        Fields
+=======  ===================  ======  ====  ===========  =========================================
+0x000    ID                   hclk    R     0x44545031   constant
+0x004    CTRL                 hclk    RW    0x00000000   [0] CORE_RESET, [1] LINK_RESET
+0x008    COMMIT               hclk    W     -            any write commits the configuration
+0x00C    QUAD_STOP            hclk    RW    0x00000000   [3:0] stop request of quadrant q
+0x010    SF_ACCUM             hclk    RW    0x000007D0   [15:0] window length in core cycles
+0x014    SF_GAP               hclk    RW    0x000004B0   [15:0] gap length in core cycles
+0x018    TRACK                hclk    RW    0x00000484   [2:0] BIN_SHIFT, [7:4] GAIN,
+                                                         [10:8] LOSS_COUNT
+0x01C    LOCK_THRESH          hclk    RW    0x00000008   [10:0] hit threshold on the total count
+0x040    STATUS               core    R     0x00000000   [15:0] sub-frame that took the last
+                                                         commit, [16] pending copy valid,
+                                                         [17] init pass or reload in progress
+0x044    SUBFRAME             core    R     0x00000000   [15:0] current sub-frame number
+0x050    QSTAT0               core    R     0x00000000   [0] STOPPED, [1] BOUNDARY (0 window
+0x054    QSTAT1                                          start, 1 gap start) and [31:16]
+0x058    QSTAT2                                          sub-frame of the last change
 0x05C    QSTAT3
-0x100    EVENTS0        core    R     0x00000000   events accepted, quadrant 0
-0x104    LOST_GAP0      core    R     0x00000000   events lost in the gap
-0x108    LOST_STOP0     core    R     0x00000000   events lost to a stopped quadrant
-0x10C    LOST_FULL0     core    R     0x00000000   events lost to a full queue
-0x110    LOST_SAT0      core    R     0x00000000   events that found their bin at 255
-0x114    SWEEP_LEN0     core    R     0x00000000   [10:0] last sweep length
-0x120    ...            core    R                  quadrant 1, then 0x140 and 0x160
-0x180    DROPPED_WORDS  core    R     0x00000000   result words replaced by null words
-0x184    DISCARD_WORDS  core    R     0x00000000   result words discarded after a link reset
-0x1C0    PAD_WORDS      link    R     0x00000000   null words padded after a core reset
-=======  =============  ======  ====  ===========  =========================================
+0x100    EVENTS0              core    R     0x00000000   events accepted, quadrant 0
+0x104    LOST_GAP0            core    R     0x00000000   events lost in the gap
+0x108    LOST_STOP0           core    R     0x00000000   events lost to a stopped quadrant
+0x10C    LOST_FULL0           core    R     0x00000000   events lost to a full queue
+0x110    LOST_SAT0            core    R     0x00000000   events that found their bin at 255
+0x114    SWEEP_LEN0           core    R     0x00000000   [10:0] last sweep length
+0x120    ...                  core    R                  quadrant 1, then 0x140 and 0x160
+0x180    DROPPED_WORDS        core    R     0x00000000   result words replaced by null words
+0x184    DISCARD_WORDS        core    R     0x00000000   result words discarded after a link reset
+0x1C0    PAD_WORDS            link    R     0x00000000   null words padded after a core reset
+0x300    EVENTS0_CLEAR        core    R     0x00000000   EVENTS0, restarted by the read
+0x304    LOST_GAP0_CLEAR      core    R     0x00000000   LOST_GAP0, restarted by the read
+0x308    LOST_STOP0_CLEAR     core    R     0x00000000   LOST_STOP0, restarted by the read
+0x30C    LOST_FULL0_CLEAR     core    R     0x00000000   LOST_FULL0, restarted by the read
+0x310    LOST_SAT0_CLEAR      core    R     0x00000000   LOST_SAT0, restarted by the read
+0x320    ...                  core    R                  quadrant 1, then 0x340 and 0x360
+0x380    DROPPED_WORDS_CLEAR  core    R     0x00000000   DROPPED_WORDS, restarted by the read
+0x384    DISCARD_WORDS_CLEAR  core    R     0x00000000   DISCARD_WORDS, restarted by the read
+0x3C0    PAD_WORDS_CLEAR      link    R     0x00000000   PAD_WORDS, restarted by the read
+=======  ===================  ======  ====  ===========  =========================================
 
-Quadrant q's counters lie at 0x100 + 0x20q. All counters are 32 bits wide,
-saturate and are cleared by their domain's reset only. The reset values of
-the configuration give a window of 2,000 cycles, a gap of 1,200 cycles,
-BIN_SHIFT 4, GAIN 8, LOSS_COUNT 4 and LOCK_THRESH 8.
+Quadrant q's counters lie at 0x100 + 0x20q and their aliases at
+0x300 + 0x20q. All counters are 32 bits wide and saturate. A counter is
+cleared by its domain's reset and restarted by a read at its alias.
+``SWEEP_LEN`` holds a last value and has no alias, so 0x314 + 0x20q is not
+in the map. The reset values of the configuration give a window of 2,000
+cycles, a gap of 1,200 cycles, BIN_SHIFT 4, GAIN 8, LOSS_COUNT 4 and
+LOCK_THRESH 8.
 
 4. Requests that meet
 =====================
@@ -181,14 +210,61 @@ QUAD_STOP change against a window or gap start     applied at the first boundary
                                                    synchronized request differs from the applied
                                                    state, and recorded in QSTATq; which boundary
                                                    is free within the synchronizer delay
-counter read while it counts                       returns its value in one core cycle between
-                                                   the request and the reply
+counter read while it counts                       returns its value in one cycle of its own
+                                                   domain's clock between the request and the
+                                                   reply
 access during a core reset                         core-domain reads and waiting transfers end
-                                                   with ERROR, hclk-domain registers answer
+                                                   with ERROR. hclk-domain registers answer, and
+                                                   so do PAD_WORDS and its alias, since the link
+                                                   domain counts on
 access in the first hclk cycle after hresetn       taken
 rises
-access in the first cycle after a core reset ends  core-domain reads return reset values or later
-                                                   ones, hclk registers answer as usual
+access in the first hclk cycle after a core reset  taken. A core-domain read waits up to six hclk
+ends                                               cycles for the core's reset request to clear
+                                                   and returns reset values or later ones, and
+                                                   hclk registers answer as usual
 access during a link reset                         PAD_WORDS reads end with ERROR, all others
                                                    answer as usual
+read whose value its domain took before that       returns the value taken or ends with ERROR,
+domain's reset                                     which is free, since the reply registers have
+                                                   no reset. The reset clears the counter, so no
+                                                   count is reported twice
+alias read against a count step in the same cycle  the value read leaves the step out and the
+                                                   restarted counter holds it, so it appears in
+                                                   the next read and none is lost
+alias read of a saturated counter                  returns 0xFFFFFFFF and restarts from the held
+                                                   step, so counts lost to the saturation stay
+                                                   lost
+alias read in the first hclk cycle after its       taken as at the plain address. It waits up to
+domain's reset ends                                six hclk cycles for the reset request to clear,
+                                                   returns 0 or the counts since the release and
+                                                   restarts the counter
+alias read during its domain's reset               ends with ERROR and clears nothing that the
+                                                   reset does not clear
+hclk reset during an alias read                    the reply is discarded, and whether the counter
+                                                   restarts is free. It restarts when its far end
+                                                   takes the request, up to two cycles of the far
+                                                   end's clock after hresetn falls, or for
+                                                   PAD_WORDS when a stopped link_clk restarts. The
+                                                   value of a restarted counter is lost
+PAD_WORDS read after an hclk reset that cut a      a PAD_WORDS transfer accepted at hclk in the
+PAD_WORDS read while link_clk was stopped          same instant as the late take at the restarting
+                                                   link_clk can leave PAD_WORDS partly restarted,
+                                                   and an alias read accepted before link_clk
+                                                   restarts is taken twice and loses the counts
+                                                   between the takes. Software reads PAD_WORDS
+                                                   only while link_clk runs, and not within two
+                                                   link cycles after a stopped link_clk restarts
+PAD_WORDS alias read around a link reset           ends with ERROR during the reset, which clears
+                                                   the counter anyway, and the first read after it
+                                                   is taken as at the plain address
+alias and plain reads of one counter in turn       a plain read returns the counts since the last
+                                                   alias read and restarts nothing, and the next
+                                                   alias read returns those and any later ones
+alias read while a write waits on the offer        taken when the write completes, as any transfer
+                                                   behind it, and then answered without waiting on
+                                                   the offer, since reads and the offer are
+                                                   independent
+two alias reads back to back                       the second returns only the counts since the
+                                                   first was taken
 =================================================  ===============================================

@@ -163,9 +163,10 @@ per cycle fills its queue and loses the excess as LOST_FULL.
 
 Each quadrant has the counters ``EVENTS``, ``LOST_GAP``, ``LOST_STOP``,
 ``LOST_FULL`` and ``LOST_SAT``. They are 32 bits wide, saturate at
-0xFFFFFFFF, count up to four events in one cycle and are cleared only by a
-core reset. ``LOST_SAT`` counts events that found their bin at 255 in the
-bank (section 4.3).
+0xFFFFFFFF, count up to four events in one cycle and are cleared by a core
+reset. A read at a counter's alias address also restarts it (section 14).
+``LOST_SAT`` counts events that found their bin at 255 in the bank (section
+4.3).
 
 4. Quadrant partition
 =====================
@@ -487,7 +488,10 @@ synchronizer. That synchronizer has a first stage that the other domain's
 reset sets asynchronously and two plain stages behind it, so a reset of any
 length is seen even while the receiving clock is stopped, and the receiving
 end acts on it only on its own clock edge. A reset request therefore never
-clears a register of a running domain in the middle of a load.
+clears a register of a running domain in the middle of a load. The held
+read address and the alias bits of section 14.1 are the exception. They
+have no reset, because a far end can still take a value until its reset
+request arrives.
 
 The depth FIFO is flushed on both sides by a reset of either side, and
 neither side reads or writes until it has seen the other side out of reset
@@ -496,18 +500,30 @@ that a reset made.
 
 The crossings are listed in the following table.
 
-==============  ====================  =========================================
-From, to        Signal                Scheme
-==============  ====================  =========================================
-hclk, core      QUAD_STOP[3:0]        two-flop synchronizer per bit (levels)
-hclk, core      offer, read request   level handshake behind a two-flop
-                                      synchronizer, data held while it is up
-core, hclk      acknowledge, data     as above, in the other direction
-core, link      write pointer         Gray code, two-flop synchronizer
-link, core      read pointer          Gray code, two-flop synchronizer
-hclk, link      read request          level handshake
-any, any        reset request         reset-request synchronizer
-==============  ====================  =========================================
+==============  ==============================  =========================================
+From, to        Signal                          Scheme
+==============  ==============================  =========================================
+hclk, core      QUAD_STOP[3:0]                  two-flop synchronizer per bit (levels)
+hclk, core      offer, read request             level handshake behind a two-flop
+                                                synchronizer, data held while it is up
+core, hclk      acknowledge, data               as above, in the other direction
+core, link      write pointer                   Gray code, two-flop synchronizer
+link, core      read pointer                    Gray code, two-flop synchronizer
+hclk, link      read request                    level handshake
+hclk, core      held read address and           held data, qualified by the core reply's
+                data_clear, to the core         take
+                counters
+hclk, link      link_clear, to PAD_WORDS        held data, qualified by the link reply's
+                                                take
+any, any        reset request                   reset-request synchronizer
+==============  ==============================  =========================================
+
+The held read address and the alias bits are held while the request is up,
+and a counter reads them only on its reply's take, the first edge with the
+synchronized request high and no acknowledge (section 14.1). Every path
+between two functional clocks is held to 8.0 ns with no hold check, set by
+clock pair in the top's functional constraints, so the paths from the held
+bits to the counters take that bound with no exception of their own.
 
 8. Stops
 ========
@@ -1030,3 +1046,223 @@ scan shift and the stops run, each with the bad case that it must reject.
 The floorplan checks of both levels run in CI. ``make handoff`` brings both
 levels up to date and packs the views for the chip (Carmel-DTP depth tracker
 integration notes, section 1).
+
+14. Counter read and clear
+==========================
+
+14.1 Function
+-------------
+
+The statistics counters saturate at 0xFFFFFFFF, and up to release 1.2 only
+a reset of their domain clears them. A core reset also restarts the init
+pass and drops the lock of every pixel, and at four events per cycle
+``EVENTSq`` saturates after 2^32 / (4 x 115 MHz), about 9.3 s. Release 1.3
+therefore gives each statistics counter a second address, 0x200 above its
+own, at which a read returns the counter's value and restarts the counter.
+The aliases belong to the five counters of each quadrant (section 3.3),
+``DROPPED_WORDS`` and ``DISCARD_WORDS`` in the core domain and
+``PAD_WORDS`` in the link domain, 23 counters in all. ``SWEEP_LEN`` holds a
+last value rather than a count and has no alias. The addresses are listed
+in the Carmel-DTP depth tracker interface, section 3.2. The change is made
+at the top only, and the partition, its views and the block's ports stay
+as they are.
+
+An alias read is decoded at hclk as its plain address, with address bit 9
+cleared, and passes the request and acknowledge handshake of its domain as
+a read of the plain address does (section 7.4). An alias is read-only, and
+a write to it ends with ERROR, as a write to the counter does. No other
+address from 0x200 to 0x3FF is in the map. Release 1.2 answers each alias
+address with ERROR, so software written for release 1.2 is not affected,
+and each address of release 1.2 behaves as before.
+
+The read returns the value of the plain address. The counter restarts on
+the edge of its domain's clock at which the reply register takes that
+value, which is the first edge at which the synchronized request is high
+and the acknowledge is still low. On that edge the counter loads the step
+that it holds in that cycle, {0, step held}, in place of its count plus
+that step. The held step is therefore the first count after the read, and
+every counted event or word appears in exactly one alias read or in a later
+read. A saturated counter returns 0xFFFFFFFF and restarts from the held
+step, so counts lost to the saturation stay lost. The outcome of an alias
+read that meets a reset or another request is given in the interface,
+section 4.
+
+Two alias bits are held beside the read address, one for each far end.
+``data_clear`` is loaded on every accepted transfer, is set by an alias
+read of any counter but ``PAD_WORDS`` and is read by the core end.
+``link_clear`` is loaded only on an accepted transfer to ``PAD_WORDS`` or
+its alias (word address 0x1C0 after the alias decode), is set by the alias
+and is read by the link end. The link end has a bit of its own because its
+request synchronizer holds a request through a link_clk stop and takes it
+when the clock restarts. With a single bit, a later alias read of a core
+counter could set the bit under that late take and restart ``PAD_WORDS``.
+
+The held address and both alias bits have no reset. In release 1.2
+hresetn cleared the address asynchronously. A far end can still take a
+value after hresetn falls, the core end for up to two core cycles until its
+reset request arrives (section 7.4), and a restart decoded from bits that
+an asynchronous reset changes at that edge could load part of a counter. A
+master holds HTRANS at IDLE while hresetn is low, so the held bits change
+only on an accepted transfer. The old reset value of the address was never
+visible, because HRDATA is defined only in a read's data phase. The
+chip's reset must hold hresetn low for at least one hclk cycle (20 ns).
+That is longer than the core end's window of two core cycles (17.4 ns), so
+no transfer after the release changes the held bits while the core end can
+still take.
+
+A late take at the link end restarts ``PAD_WORDS`` only when the last
+transfer to ``PAD_WORDS`` was an alias read. With link_clk running, the
+late take comes within two link cycles of the fall of hresetn, and that
+transfer is the read that the hclk reset cut, whose value is lost. When
+link_clk is stopped at an hclk reset that cuts a ``PAD_WORDS`` read, two
+hazards remain. A transfer to ``PAD_WORDS`` accepted at hclk in the same
+instant as the late take at the restarting link_clk can change
+``link_clear`` under the take and leave ``PAD_WORDS`` partly restarted. A
+``PAD_WORDS`` alias read accepted while link_clk is still stopped is taken
+twice, by the late take and again once the link end has left its reset,
+and the counts between the two takes are lost. Software avoids both by
+reading ``PAD_WORDS`` only while link_clk runs, and not within two link
+cycles after a stopped link_clk restarts.
+
+14.2 Implementation
+-------------------
+
+Release 1.3 is built as a functional ECO on the routed top database of
+release 1.2. The counters hold the top's worst setup path, which lay in
+the ``LOST_SAT`` count of quadrant 3, from ``count[1]`` to ``count[7]``,
+at global route in run T14 (dtp_top with queue entry gates, T12 to T15,
+section 3). The ECO therefore keeps every counter cell and adds one gate
+per count bit at the flop's D pin. A bit within the step's width takes the
+held step through an ``sg13g2_mux2``, and every other bit is forced to 0
+by an ``sg13g2_nor2b``, a NOR with one inverted input. The step is 3 bits
+wide in the 20 quadrant counters and 1 bit wide in the three word
+counters. The step of ``LOST_SAT`` is at most 2, since ``stat_sat`` has two
+bits, so synthesis gave its step bit 2 no register, and that count bit
+restarts from 0 through an ``sg13g2_nor2b``.
+
+A counter's restart is the take of its domain's reply together with that
+end's alias bit and, at the core end, the held address. At the core end
+the take and ``data_clear`` form one net, which drives the quadrant select
+and the decodes of the two word counters. Five inverters give the held
+address bits 2 to 6 in both senses. The quadrant select drives four
+quadrant decodes, each quadrant decode the restarts of its five counters
+and each of the five counter decodes the restarts of its four quadrants.
+At the link end the take and ``link_clear`` give the restart of
+``PAD_WORDS`` directly.
+
+At hclk nine gates decode the aliases ahead of the existing decode and
+clear address bit 9 for it. Four more decode ``PAD_WORDS`` and its alias,
+one keeps the alias of ``PAD_WORDS`` out of ``data_clear``, and three load
+the alias bits with the address register's own enable, ``link_clear`` only
+on a transfer to ``PAD_WORDS``. The alias bits are scan flops on the hclk
+chain, just ahead of the address register, so that chain grows from 182
+to 184 flops. Each is clocked from the nearest hclk leaf with fewer than 8
+sinks. The seven address flops of release 1.2 stay in
+place, and each one's reset pin is moved from hresetn to a tie cell of its
+own (``sg13g2_tiehi``). The two alias flops take a tie cell each, so the
+ECO adds 9 tie cells.
+
+No synchronizer is added. The held address and the alias bits gain new
+endpoints at the counters of the core and link domains, which are listed
+in section 7.4.
+
+Every net that the ECO creates drives at most 8 loads. The take and
+``data_clear`` net drives 3, the quadrant select 4, each quadrant decode 5
+and each counter decode 4. Each of the 23 restarts drives four
+``sg13g2_buf_2``, and each buffer drives the gates of eight count bits,
+taken as strips across the counter. The decode also loads nets of release
+1.2, and the repair stage does not split nets. Where the new loads take
+such a net past Liberty's fanout limit of 8, the ECO puts an
+``sg13g2_buf_2`` beside its driver, which takes the new loads and, if
+needed, the farthest old ones, so that the net keeps 7 loads and the
+buffer. In the netlist of release 1.2 this applies to four nets: held
+address bits 2 and 3 (8 and 7 loads, 12 and 10 with the decode), the
+address register's enable (8 and 10) and the buffered ``haddr[4]`` (6 and
+9).
+
+The ECO is a scripted stage that ``make`` runs on the routed top database,
+and the flow scripts of release 1.2 are not changed. The new cells are
+placed with every start cell fixed, and the changed nets are routed
+incrementally, with antenna repair and fill. The release's repair stage
+then runs on extracted parasitics (section 9.7). It repairs shift-mode
+hold, and in func mode repairs setup, gives each driver over Liberty's
+capacitance limit the next drive strength and repairs hold, to the ECO
+margins of section 9.7. GDS and extraction are then run again.
+
+The cells that the ECO adds before repair are planned as given in the
+following table. Of the 23 counters, 16 take three muxes, the four
+``LOST_SAT`` counters two and the word counters one. The core decode is 2
+cells for the take, 5 inverters, the quadrant select with its four
+decodes, the five counter decodes, the two word-counter decodes and 20
+quadrant-counter restarts. No start cell is moved or removed, and 7 start
+flops have their reset pin reconnected.
+
+===================================  =====================  ==========================  ========
+Group                                Cell                   Derivation                  Planned
+===================================  =====================  ==========================  ========
+D pin, count bits of the step        ``sg13g2_mux2``        16 x 3 + 4 x 2 + 3 x 1      59
+D pin, other count bits              ``sg13g2_nor2b``       16 x 29 + 4 x 30 + 3 x 31   677
+Restart buffers                      ``sg13g2_buf_2``       23 x 4                      92
+Restart decode, core end             gates                  2 + 5 + 5 + 5 + 2 + 20      39
+Restart decode, link end             gates                  -                           2
+Alias and PAD_WORDS decode, hclk     gates                  9 + 4 + 1 + 3               17
+Alias bits                           ``sg13g2_sdfrbpq_1``   -                           2
+Reset ties                           ``sg13g2_tiehi``       7 + 2                       9
+Fanout buffers                       ``sg13g2_buf_2``       -                           4
+Total                                -                      -                           901
+===================================  =====================  ==========================  ========
+
+The patched RTL is resynthesized for the equivalence check with the
+release's script and settings, and its size is planned as the 14,552 cells
+of release 1.2 (section 9.9) plus the cells above. After routing the same
+901 cells are added to the 22,729 of run T16, before repair. The
+``sg13g2_nor2b`` added at ``count[7]`` lies on the ``LOST_SAT`` path, so
+its delay comes out of that path's setup slack, which in run T16 was no
+less than the top's worst, +0.260 ns at the slow corner. Setup repair
+works to the ECO margin of 0.05 ns, and the ECO's sign-off run gives the
+result. The die, the partitions and the floorplan of section 10.2 stay as
+they are. The sign-off targets of the ECO are given in the following
+table.
+
+=================================  ==========  =====================  =======  ===========
+Figure                             T16         Planned                Limit    Release 1.3
+=================================  ==========  =====================  =======  ===========
+Synthesized cells                  14,552      about 15,450           24,000   pending
+Cells after routing, without fill  22,729      23,630 before repair   -        pending
+Start cells moved or removed       -           0                      0        pending
+Flops on the hclk chain            182         184                    -        pending
+Setup, func, slow corner           +0.260 ns   +0.05 ns or more       0 ns     pending
+Hold, func                         +0.075 ns   +0.05 ns or more       0 ns     pending
+=================================  ==========  =====================  =======  ===========
+
+14.3 Verification
+-----------------
+
+The RTL, testbench and model of release 1.2 stay as they are. ``make``
+copies them, applies the change to the copy as a patch and builds the ECO
+from it. Each run of the release 1.2 testbench (section 13) must still
+pass on the patched RTL and on the ECO netlist, and ahb_errors probes the
+unmapped addresses that remain. The patched testbench adds one run,
+counter_clear, which checks the following against the model:
+
+- alias reads of every counter in mid-traffic, each value and the sum of
+  the values over the run equal to the model's totals,
+- alias reads against commits and configuration writes,
+- alias reads around a reset of each domain, and an hclk reset during an
+  alias read,
+- plain and alias reads of ``PAD_WORDS`` around an hclk reset.
+
+The runs are zero-delay simulations. They cannot show the race that the
+reset-less held bits remove, nor the ``PAD_WORDS`` hazards of section
+14.1, which software avoids.
+
+The ECO netlist is checked for equivalence with the resynthesized patched
+RTL, register by register. The held address and the alias bits have no
+reset in either. The ECO database is then signed off against the top's
+limits, as the top of release 1.2 is, and against the routed database of
+release 1.2, from which no start cell may move or be removed and on whose
+clock tree only the two alias flops are new. The project's own checks run
+on the ECO's netlists and parasitics as well, among them scan shift with
+184 flops on the hclk chain and the flat clock insertion, which measures
+the new flops against the rest of the hclk tree. No run of release 1.3
+has finished, so every result of the ECO is pending.
