@@ -278,10 +278,89 @@ top-image-routed: $(TOP)/final.odb
 	FROM=$< IMAGE=runs/dtp_top_routed.png WIDTH=1200 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 # ------------------------------------------------------------------
+# Counter clear ECO on the routed top
+# ------------------------------------------------------------------
+
+# The frozen RTL, testbench and model, copied and patched
+ECO     := $(BUILD)/dtp_top_counter_clear
+ECO_SRC := $(ECO)/src
+ECO_RTL_PATCH   := eco/counter_clear_rtl.patch
+ECO_BENCH_PATCH := eco/counter_clear_bench.patch
+ECO_SOURCES     := $(dtp_top_RTL) model/dtp_model.sv tb/dtp_scoreboard.sv tb/dtp_top_tb.sv
+ECO_RTL         := $(addprefix $(ECO_SRC)/,$(dtp_top_RTL))
+
+.PHONY: eco-sources eco-synth
+
+# The stamp lists the patched files' hashes, so later stages follow their
+# content
+$(ECO_SRC)/patched.stamp: $(ECO)/sources.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)
+	patch -s -d $(ECO_SRC) -p1 < $(ECO_RTL_PATCH)
+	patch -s -d $(ECO_SRC) -p1 < $(ECO_BENCH_PATCH)
+	cd $(ECO_SRC) && sha256sum $(ECO_SOURCES) > patched.stamp
+
+$(ECO)/sources.stamp: $(ECO_SOURCES) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
+
+eco-sources: $(ECO_SRC)/patched.stamp
+
+# Resynthesis of the patched RTL with the release's script and settings
+$(ECO)/synth.stamp: $(ECO_SRC)/patched.stamp flow/synth.tcl
+$(ECO)/synth.v: $(ECO)/synth.stamp
+	TOP=dtp_top OUT=$(@D) RTL="$(ECO_RTL)" BLACK_BOXES="$(dtp_top_BOXES)" PERIOD_PS=8695 \
+	    yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+
+eco-synth: $(ECO)/synth.v
+
+# Edit of the routed release database: new cells placed beside their loads
+# with every start cell fixed, the changed nets routed again, antennas
+# repaired and fill put back
+ECO_ENV = $(call level_env,dtp_top) OUT=$(ECO) CLOCK_TREE=1
+
+$(ECO)/edit.stamp: $(TOP)/final.odb flow/dtp_top_counter_clear.tcl flow/route_steps.tcl $(TOP_FLOW)
+$(ECO)/edit.stamp: SETTINGS = $(ECO_ENV)
+$(ECO)/edit.odb: $(ECO)/edit.stamp
+	$(ECO_ENV) FROM=$(TOP)/final.odb \
+	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/dtp_top_counter_clear.tcl 2>&1 | tee $(@D)/edit.log
+
+# Timing repair on extracted parasitics with the release's repair script,
+# shift mode and then func mode
+$(ECO)/eco.stamp: $(ECO)/edit.odb flow/extract.tcl flow/eco.tcl flow/corner_spef.py flow/route_steps.tcl $(TOP_FLOW)
+$(ECO)/eco.stamp: SETTINGS = $(ECO_ENV) $(ECO_SETTINGS)
+$(ECO)/eco.odb: $(ECO)/eco.stamp
+	$(ECO_ENV) FROM=$(ECO)/edit.odb SPEF_OUT=$(@D)/edit.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/eco.log
+	$(ECO_ENV) $(ECO_SETTINGS) MODE=shift SDC=$(subst _func,_shift,$(dtp_top_SDC)) \
+	    FROM=$(ECO)/edit.odb PARASITICS=$(@D)/edit ECO_OUT=$(@D)/eco_shift.odb \
+	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/eco.tcl 2>&1 | tee -a $(@D)/eco.log
+	$(ECO_ENV) $(ECO_SETTINGS) MODE=func \
+	    FROM=$(@D)/eco_shift.odb PARASITICS=$(@D)/eco_shift ECO_OUT=$@ \
+	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/eco.tcl 2>&1 | tee -a $(@D)/eco.log
+
+# Final database, netlist, parasitics and GDS, named as the release's
+ECO_SPEF  := $(ECO)/dtp_top_slow.spef $(ECO)/dtp_top_typ.spef $(ECO)/dtp_top_fast.spef
+ECO_FINAL := $(ECO)/final.odb $(ECO)/final.def $(ECO)/dtp_top.v $(ECO_SPEF) $(ECO)/dtp_top.gds
+
+$(ECO)/final.stamp: $(ECO)/eco.odb flow/final.tcl flow/stream.py flow/report.tcl $(QUAD)/dtp_quad.gds $(TOP_FLOW)
+$(ECO_FINAL) &: $(ECO)/final.stamp
+	$(ECO_ENV) FROM=$(ECO)/eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO)/final.log
+	TOP=dtp_top OUT=$(ECO) BLOCK_LEFS=$(QUAD)/dtp_quad.lef BLOCK_GDS=$(QUAD)/dtp_quad.gds \
+	    $(PYTHON_EXE) flow/stream.py 2>&1 | tee -a $(ECO)/final.log
+	$(ECO_ENV) SPEF=$(ECO)/dtp_top FROM=$(ECO)/final.odb STAGE=final $(OPENROAD) flow/report.tcl 2>&1 | tee -a $(ECO)/final.log
+
+.PHONY: eco-edit eco-repair eco-final eco-image-routed
+eco-edit:   $(ECO)/edit.odb
+eco-repair: $(ECO)/eco.odb
+eco-final:  $(ECO_FINAL)
+
+eco-image-routed: $(ECO)/final.odb
+	FROM=$< IMAGE=runs/dtp_top_counter_clear_routed.png WIDTH=1200 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
-.PHONY: quad-check quad-check-bad quad-early top-early
+.PHONY: quad-check quad-check-bad quad-early top-early eco-early
 
 # Floorplan and scan targets of the placed partition
 quad-check: $(QUAD)/placed.odb
@@ -304,11 +383,15 @@ quad-early: $(QUAD)/placed.odb
 top-early: $(TOP)/synth.v $(QUAD_VIEWS)
 	signoff run signoff/dtp_top.toml --early $<
 
+# The same on the resynthesized netlist of the counter clear ECO
+eco-early: $(ECO)/synth.v $(QUAD_VIEWS)
+	signoff run signoff/dtp_top_counter_clear.toml --early $<
+
 # ------------------------------------------------------------------
 # Function and continuous integration
 # ------------------------------------------------------------------
 
-.PHONY: ci ci-steps quad-function top-function bench-bins5 write-back-bad
+.PHONY: ci ci-steps quad-function top-function eco-function bench-bins5 write-back-bad
 
 # Bench, design files and mutants of each level, each in a folder of its own
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
@@ -318,6 +401,11 @@ quad-function:
 
 top-function:
 	signoff run signoff/dtp_top.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/signoff/dtp_top.function
+
+# The counter clear ECO, on its patched sources
+eco-function: $(ECO_SRC)/patched.stamp
+	signoff run signoff/dtp_top_counter_clear.toml --only $(FUNCTION_CHECKS) -j 6 \
+	    --out $(BUILD)/signoff/dtp_top_counter_clear.function
 
 # Workload with five bins against the model, outside sign-off
 BINS5      := $(BUILD)/bins5
@@ -354,7 +442,8 @@ write-back-bad:
 # The steps that CI runs, in order
 CI_STEPS := top-function quad-function bench-bins5 write-back-bad four-state four-state-bad queue-writes queue-writes-bad \
             quad-place quad-check quad-check-bad quad-early top-early \
-            queue-gates queue-gates-bad top-check top-check-bad
+            queue-gates queue-gates-bad top-check top-check-bad \
+            eco-function counter-clear-late-bad eco-early
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -375,3 +464,4 @@ include scripts/checks.mk
 include scripts/floorplan.mk
 include scripts/handoff.mk
 include scripts/decks.mk
+include scripts/counter_clear.mk

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 CHECKS ?= $(BUILD)/checks
+ECO_CHECKS := $(BUILD)/checks_counter_clear
 CHECK_THREADS := 3
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 
@@ -308,6 +309,38 @@ stops-netlist-bad:
 	@echo "partition without sweeps caught"
 
 # ------------------------------------------------------------------
+# Release 1.2 bench on the ECO netlists
+# ------------------------------------------------------------------
+
+# Every run of the frozen bench on the netlists of the counter clear ECO,
+# built as for the stop run, so that software written for release 1.2
+# sees no change
+RELEASE_BENCH_OUT  := $(ECO_CHECKS)/release_bench
+RELEASE_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: release-bench-eco-netlist
+
+release-bench-eco-netlist:
+	mkdir -p $(RELEASE_BENCH_OUT)
+	yosys -q -p "read_liberty -ignore_miss_func $(TYPICAL_CELLS); write_verilog -noattr $(RELEASE_BENCH_OUT)/cells.v"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(CHECK_THREADS) \
+	    --top-module dtp_top_tb --Mdir $(RELEASE_BENCH_OUT)/obj -o bench \
+	    rtl/dtp_pkg.sv $(RELEASE_BENCH_OUT)/cells.v scripts/clock_gate_model.sv $(ECO)/dtp_top.v $(QUAD_NETLIST) \
+	    $(SRAM_MODEL)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    model/dtp_model.sv tb/dtp_scoreboard.sv tb/dtp_top_tb.sv > $(RELEASE_BENCH_OUT)/build.log 2>&1
+	failed=0; \
+	for run in $(RELEASE_BENCH_RUNS); do \
+	    log=$(RELEASE_BENCH_OUT)/$$run.log; \
+	    timeout 1800 $(RELEASE_BENCH_OUT)/obj/bench $$(echo $$run | tr , ' ') +period_ns=8.695 > $$log 2>&1 || true; \
+	    verdict=$$(grep -m1 "^BENCH " $$log || echo "no verdict"); \
+	    if [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
+	        echo "FAIL release bench on ECO netlists: $$run, $$verdict"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "PASS release bench on ECO netlists: $(words $(RELEASE_BENCH_RUNS)) runs of the release 1.2 bench"
+
+# ------------------------------------------------------------------
 # Queue entry gates of the top netlist
 # ------------------------------------------------------------------
 
@@ -341,23 +374,49 @@ SIGNOFF_CHECKS := flat-parasitics flat-parasitics-bad flat-timing flat-timing-ba
 
 .PHONY: signoff
 
+# The same checks on the counter clear ECO, each in a folder of its own,
+# with the release 1.2 bench and the bad cases of the ECO after them
+ECO_CHECKS_ENV := CHECKS=$(ECO_CHECKS) TOP_NETLIST=$(ECO)/dtp_top.v TOP_PARASITICS=$(ECO)/dtp_top \
+                  FOUR_STATE_RTL="$(ECO_RTL)" GATES_NETLIST=$(ECO)/dtp_top.v
+ECO_SIGNOFF_CHECKS := flat-parasitics flat-timing flat-timing-bad clock-insertion clock-insertion-bad \
+                      clock-insertion-gated-bad four-state scan-shift scan-shift-bad \
+                      stops-netlist stops-netlist-bad queue-gates
+ECO_OWN_CHECKS     := release-bench-eco-rtl release-bench-eco-netlist counter-clear-late-bad
+
+# A shell loop that runs each check of $(1) with the settings $(2), counts
+# it in passed or failed, and names it with the suffix $(3)
+comma := ,
+run_checks = for check in $(1); do \
+	    echo "=== $$check$(3)"; \
+	    if $(MAKE) --no-print-directory $(2) $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED: $$check$(3)"; fi; \
+	done;
+
+.PHONY: signoff eco-checks
+
 signoff: export GATES_NETLIST = $(TOP_NETLIST)
 
-# Both levels to GDS, the sign-off command on each, then the project's own
-# checks. Every step runs, and the last line counts them.
-signoff: quad-final quad-abstract top-final
+# Both levels and the ECO to GDS, the sign-off command on each, then the
+# project's own checks. Every step runs, and the last line counts them.
+signoff: quad-final quad-abstract top-final eco-final
 	@passed=0; failed=0; \
-	for level in dtp_quad dtp_top; do \
+	for level in dtp_quad dtp_top dtp_top_counter_clear; do \
 	    echo "=== signoff run signoff/$$level.toml"; \
 	    if signoff run signoff/$$level.toml; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "FAILED: signoff $$level"; fi; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    echo "=== $$check"; \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
-	done; \
+	$(call run_checks,$(SIGNOFF_CHECKS)) \
+	$(call run_checks,$(ECO_SIGNOFF_CHECKS),$(ECO_CHECKS_ENV),$(comma) counter clear ECO) \
+	$(call run_checks,$(ECO_OWN_CHECKS)) \
 	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The ECO's own checks alone, on what BUILD holds
+eco-checks:
+	@passed=0; failed=0; \
+	$(call run_checks,$(ECO_SIGNOFF_CHECKS),$(ECO_CHECKS_ENV),$(comma) counter clear ECO) \
+	$(call run_checks,$(ECO_OWN_CHECKS)) \
+	echo "eco checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------

@@ -8,6 +8,9 @@ HANDOFF_OPENROAD = openroad -exit -no_init -threads 2
 
 .PHONY: handoff handoff-set handoff-check-bad handoff-interface handoff-interface-bad handoff-interface-fixture
 
+# The top of the set is the counter clear ECO of the routed release top
+HANDOFF_FROM ?= $(ECO)
+
 # Files of the set, by level
 HANDOFF_QUAD  := $(notdir $(QUAD_VIEWS) $(QUAD)/dtp_quad.v $(QUAD_SPEF)) dtp_quad_func.sdc dtp_quad_shift.sdc
 HANDOFF_TOP   := dtp_top.gds dtp_top.lef $(notdir $(TOP)/dtp_top.v $(TOP_SPEF)) dtp_top_func.sdc dtp_top_shift.sdc
@@ -24,18 +27,18 @@ handoff_pins = python3 scripts/check_handoff.py $(1)/dtp_top.lef $(HANDOFF)/dtp_
 define pack_handoff
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	cp $(QUAD_VIEWS) $(QUAD)/dtp_quad.v $(QUAD_SPEF) $(TOP)/dtp_top.gds $(TOP)/dtp_top.v $(TOP_SPEF) $(HANDOFF)
+	cp $(QUAD_VIEWS) $(QUAD)/dtp_quad.v $(QUAD_SPEF) $(addprefix $(HANDOFF_FROM)/,dtp_top.gds dtp_top.v $(notdir $(TOP_SPEF))) $(HANDOFF)
 
 	# Constraints of each level and mode
 	for mode in func shift; do \
 	    $(call level_env,dtp_quad) CLOCK_TREE=1 FROM=$(QUAD)/final.odb SDC=constraints/dtp_quad_$$mode.sdc OUT=$(HANDOFF) \
 	        $(HANDOFF_OPENROAD) flow/write_constraints.tcl 2>&1 | tee $(HANDOFF_LOGS)/dtp_quad_$$mode.log; \
-	    $(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/final.odb SDC=constraints/dtp_top_$$mode.sdc OUT=$(HANDOFF) \
+	    $(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(HANDOFF_FROM)/final.odb SDC=constraints/dtp_top_$$mode.sdc OUT=$(HANDOFF) \
 	        $(HANDOFF_OPENROAD) flow/write_constraints.tcl 2>&1 | tee $(HANDOFF_LOGS)/dtp_top_$$mode.log; \
 	done
 
 	# Top abstract
-	FROM=$(TOP)/final.odb OUT=$(HANDOFF) $(HANDOFF_OPENROAD) flow/dtp_top_abstract.tcl 2>&1 | tee $(HANDOFF_LOGS)/dtp_top_abstract.log
+	FROM=$(HANDOFF_FROM)/final.odb OUT=$(HANDOFF) $(HANDOFF_OPENROAD) flow/dtp_top_abstract.tcl 2>&1 | tee $(HANDOFF_LOGS)/dtp_top_abstract.log
 
 	# Completeness and pins
 	for file in $(HANDOFF_FILES); do \
@@ -62,9 +65,9 @@ define pack_handoff
 	cat $(HANDOFF)/MANIFEST
 endef
 
-# Both levels brought up to date, then packed, and the top's interface held
-# to release 1.0's
-handoff: quad-final quad-abstract top-final
+# Both levels and the ECO brought up to date, then packed, and the top's
+# interface held to release 1.0's
+handoff: quad-final quad-abstract eco-final
 	$(pack_handoff)
 	$(MAKE) --no-print-directory handoff-interface
 
