@@ -451,11 +451,7 @@ ci-steps:
 # Every step runs, and the last line counts them
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; \
+	$(call run_checks,$(CI_STEPS)) \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

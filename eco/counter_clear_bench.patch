@@ -584,7 +584,7 @@
    endtask
  
    task automatic write_register(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
-@@ -464,6 +485,81 @@
+@@ -464,6 +485,88 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -624,15 +624,22 @@
 +    if (!error && data != 0) alias_nonzero[counter_number(address)]++;
 +  endtask
 +
-+  // Every counter through its alias, from a random first one
++  // Every counter through its alias, from a random first one, in rising and
++  // falling order by turns, so that a clear decoded for the wrong counter
++  // falls between that counter's own reads in one order or the other
++  bit aliases_falling = 0;
++
 +  task automatic read_aliases();
 +    int first = random32() % ALIAS_COUNTERS;
 +    for (int i = 0; i < ALIAS_COUNTERS; i++) begin
 +      logic [31:0] value;
 +      bit          error;
-+      read_alias(counter_alias((first + i) % ALIAS_COUNTERS), value, error);
-+      if (error) fail($sformatf("alias read of %h ended with ERROR", counter_alias((first + i) % ALIAS_COUNTERS)));
++      int          number = aliases_falling ? (first + ALIAS_COUNTERS - i) % ALIAS_COUNTERS
++                                            : (first + i) % ALIAS_COUNTERS;
++      read_alias(counter_alias(number), value, error);
++      if (error) fail($sformatf("alias read of %h ended with ERROR", counter_alias(number)));
 +    end
++    aliases_falling = !aliases_falling;
 +  endtask
 +
 +  // An idle read's far end takes the count at most 57 ns into the transfer,
@@ -666,7 +673,7 @@
    // Resets
    // ------------------------------------------------------------------
  
-@@ -505,10 +601,6 @@
+@@ -505,10 +608,6 @@
      core_reset_record();
    endtask
  
@@ -677,7 +684,7 @@
    // Keep the release 0.2 ns or more off a core_clk edge, so that the first
    // edge to see it is known
    task automatic core_reset_release();
-@@ -540,13 +632,17 @@
+@@ -540,13 +639,17 @@
    task automatic hclk_reset_assert(real delay_ns = -1.0);
      hold_bus();
      #(delay_ns < 0.0 ? pick(0, 19000) * 0.001 : delay_ns);
@@ -696,7 +703,7 @@
  
    task automatic hclk_reset_release();
      @(negedge hclk);
-@@ -736,13 +832,17 @@
+@@ -736,13 +839,17 @@
  
      log.evaluate(hclk_period);
  
@@ -720,7 +727,7 @@
      end
      for (int q = 0; q < 4; q++) begin
        if (counter[q][5] > GAP_MIN || counter[q][5][31:11] != 0)
-@@ -764,6 +864,16 @@
+@@ -764,6 +871,16 @@
      // bit stored in any entry moves one of them
      if (name == "fine_bins") log.check_entries(ENTRY_EVENTS);
  
@@ -737,7 +744,7 @@
      if (name == "workload") begin
        longint accepted = 0;
        for (int q = 0; q < 4; q++) accepted += counter[q][0];
-@@ -1164,6 +1274,8 @@
+@@ -1164,6 +1281,8 @@
    // Error responses and accesses around a core reset (R7)
    task automatic run_ahb_errors();
      logic [11:0] unmapped[9] = '{12'h020, 12'h03C, 12'h048, 12'h060, 12'h118, 12'h188, 12'h1C4, 12'h200, 12'hFFC};
@@ -746,7 +753,7 @@
      logic [31:0] value;
      bit          error;
  
-@@ -1184,6 +1296,15 @@
+@@ -1184,6 +1303,15 @@
      expect_error(1, ADDR_EVENTS);
      expect_error(1, ADDR_PAD);
      expect_error(0, ADDR_COMMIT);
@@ -762,7 +769,7 @@
      read_quiet(ADDR_CTRL);
      read_quiet(ADDR_QUAD_STOP);
      read_quiet(ADDR_ID);
-@@ -1285,6 +1406,129 @@
+@@ -1285,6 +1413,150 @@
      wait_subframes(3);
    endtask
  
@@ -800,6 +807,23 @@
 +      read_aliases();
 +    end
 +    set_stop(4'b0000);
++
++    // Alias reads against commits and configuration writes: a COMMIT, a
++    // TRACK write and a second COMMIT while the first is outstanding, with
++    // alias reads between them and after. Each read restarts only its own
++    // counter, whatever the commits do.
++    for (int i = 0; i < 3; i++) begin
++      wait_core(pick(20, 400));
++      write_config(make_config(800, 1100, 5, 1 + 2 * i, 3 + i, 2 + i % 2));
++      write_register(ADDR_COMMIT, 32'h1);
++      read_alias(counter_alias(random32() % ALIAS_COUNTERS), value, error);
++      write_register(ADDR_TRACK, {21'h0, 3'(4 - i), 4'(2 + i), 1'b0, 3'd5});
++      read_alias(counter_alias(random32() % ALIAS_COUNTERS), value, error);
++      write_register(ADDR_COMMIT, 32'h1);
++      read_aliases();
++      wait_commit_applied();
++      read_aliases();
++    end
 +
 +    // Core reset alone, 300 words into a sweep. The link pads the rest of
 +    // its sub-frame meanwhile.
@@ -876,9 +900,13 @@
 +    wait_window_start();
 +    read_alias(ADDR_DISCARD + ALIAS_OFFSET, value, error);
 +
-+    // hclk reset in alias reads, after the far end took the count
++    // hclk reset in alias reads, after the far end took the count, with
++    // plain and alias reads of PAD_WORDS just before and after the reset
 +    wait_core(100);
++    read_alias(ADDR_PAD + ALIAS_OFFSET, value, error);
 +    read_alias_cut(ADDR_EVENTS + ALIAS_OFFSET + 32);
++    read_alias(ADDR_PAD + ALIAS_OFFSET, value, error);
++    read_quiet(ADDR_PAD);
 +    read_alias(ADDR_EVENTS + ALIAS_OFFSET + 32, value, error);
 +    wait_gap_start();
 +    wait_core(100);
@@ -892,7 +920,7 @@
    // ------------------------------------------------------------------
    // Run selection and watchdog
    // ------------------------------------------------------------------
-@@ -1313,17 +1557,18 @@
+@@ -1313,17 +1585,18 @@
        read_sweep_lengths();
      join_none
      case (name)

@@ -383,7 +383,7 @@ ECO_SIGNOFF_CHECKS := flat-parasitics flat-timing flat-timing-bad clock-insertio
                       stops-netlist stops-netlist-bad queue-gates
 ECO_OWN_CHECKS     := release-bench-eco-rtl release-bench-eco-netlist counter-clear-late-bad
 
-# A shell loop that runs each check of $(1) with the settings $(2), counts
+# A shell loop that runs each check or step of $(1) with the settings $(2), counts
 # it in passed or failed, and names it with the suffix $(3)
 comma := ,
 run_checks = for check in $(1); do \
