@@ -37,6 +37,17 @@ reference model. Its set is built from the same databases as release
 1.1's, and its files differ only in the date line of each SPEF file and
 the time stamps of the GDS files.
 
+Release 1.3 adds a read-and-clear alias of each statistics counter, at the
+counter's own address plus 0x200 (Carmel-DTP depth tracker interface,
+section 3.2). It is built as a functional ECO on the routed top database of
+release 1.2 (Carmel-DTP depth tracker specification, section 14): the
+partition, its views, the top's outline, ports, pin positions, placement
+and clock tree are those of release 1.2, and ``make handoff`` packs the top
+files from the ECO database and compares its LEF and SDC files with
+release 1.0's, as before. Every address of release 1.2 behaves as before.
+The one new requirement on the chip is that hresetn is held low for at
+least one hclk cycle (20 ns), given in section 4.
+
 The files of the set are given in the following table.
 
 =======================================  =========  ==============================================
@@ -220,6 +231,16 @@ clocks are stopped, and they act on it on edges of their own clock. In test
 mode the synchronizers are bypassed and the CTRL bits are masked, so each
 domain follows its pin.
 
+From release 1.3, hresetn must stay low for at least one hclk cycle
+(20 ns). The read address and the two alias bits of a counter read have no
+reset, and a core or link end may still take a counter value for up to two
+of its own cycles after hresetn falls. A pulse of one hclk cycle outlasts
+the core end's two cycles (17.4 ns), so that no transfer after the release
+changes those bits under a late take (Carmel-DTP depth tracker
+specification, section 14.1). Software should read ``PAD_WORDS`` and its
+alias only while link_clk runs, and not within two link cycles after a
+stopped link_clk restarts.
+
 What each port does while the logic behind it is in reset is given in the
 following table. No port takes a transfer in that time.
 
@@ -238,7 +259,7 @@ hclk    hreadyout, hresp             high and low (OKAY), and no transfer is tak
 link    depth_valid                  low
 link    depth_data                   not reset, keeps its last value
 link    depth_ready                  ignored
-link    AHB                          reads of PAD_WORDS end with ERROR
+link    AHB                          reads of PAD_WORDS and of its alias end with ERROR
 ======  ===========================  =========================================================
 
 5. Clock stops
@@ -495,7 +516,8 @@ Decoupling         all of it, because the block has no decap cells (the kit's de
 Metal fill         all of it (below)
 Clock alignment    TDC array and serializer at the insertion of section 2
 Port drive, load   as in section 3.3
-hresetn            released in step with hclk by the fabric
+hresetn            released in step with hclk by the fabric, and held
+                   low for at least one hclk cycle (20 ns)
 Memory test        all SRAM testing, since the BIST pins are tied inside
 Scan               capture timing and test patterns
 =================  ==================================================================

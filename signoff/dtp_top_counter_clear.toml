@@ -182,7 +182,15 @@ reason = "each domain's reset reaches the other domains only as a reset request,
 # ECO targets
 # ------------------------------------------------------------------
 
-# Cells of the edit itself (doc/plan.rst, section 14.2) and of its repair
+# The edit adds 901 cells (specification, section 14.2: 59 muxes, 677 NOR
+# gates, 92 restart buffers, 58 decode gates, 2 alias flops, 9 tie cells and
+# 4 fanout buffers). The release's repair stage may add hold and setup
+# buffers on top, for which 19 more, 2% of the edit, are allowed. No start
+# cell may move or go.
+[[goal]]
+figure = "cells_added"
+max    = 920
+
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -190,3 +198,10 @@ max    = 0
 [[goal]]
 figure = "cells_removed"
 max    = 0
+
+# Recorded without a bound
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
