@@ -28,3 +28,18 @@ dtp_top,setup_slack_ns,0.259795
 dtp_top,synth_cells,14552
 dtp_top,timed_endpoints,24749
 dtp_top,wire_length_um,2.16762e+06
+dtp_top_counter_clear,bench_events_per_cycle,4
+dtp_top_counter_clear,bench_sweep_cycles,1073
+dtp_top_counter_clear,cell_area_um2,554058
+dtp_top_counter_clear,core_area_um2,5.85913e+06
+dtp_top_counter_clear,die_area_um2,6.07041e+06
+dtp_top_counter_clear,excepted_endpoints,1886
+dtp_top_counter_clear,exceptions,6
+dtp_top_counter_clear,hold_slack_ns,0.075088
+dtp_top_counter_clear,max_delays_ns,8
+dtp_top_counter_clear,period_ns,8.695
+dtp_top_counter_clear,power_mw,115.283
+dtp_top_counter_clear,setup_slack_ns,0.249099
+dtp_top_counter_clear,synth_cells,15256
+dtp_top_counter_clear,timed_endpoints,24743
+dtp_top_counter_clear,wire_length_um,2.21692e+06
