@@ -216,13 +216,13 @@ The findings are listed in the following table.
 ====  ==============================================  ========  ===========================================  =====================  ========
 Item  Failing case                                    Severity  Fix                                          Test or run            Result
 ====  ==============================================  ========  ===========================================  =====================  ========
-C0    hresetn cleared data_addr and data_clear        serious   The held address and the alias bits have no  signoff equiv,         pending
+C0    hresetn cleared data_addr and data_clear        serious   The held address and the alias bits have no  signoff equiv,         passed
       asynchronously while the core end could still             reset, and hresetn must be held low for at   counter_clear. The
       take a value for two core cycles, so a restart            least one hclk cycle, 20 ns against the      race is not
       decoded from bits changing on that edge could             core end's 17.4 ns (specification 14.1,      simulated, since a
       load part of a counter.                                   interface 3.1).                              zero-delay simulation
                                                                                                              cannot show it.
-C1    With link_clk stopped at an hclk reset, the     serious   PAD_WORDS has an alias bit of its own,       counter_clear (alias   pending
+C1    With link_clk stopped at an hclk reset, the     serious   PAD_WORDS has an alias bit of its own,       counter_clear (alias   passed
       link end kept the request and took it when the            link_clear, loaded only on PAD_WORDS         reads around an hclk
       clock restarted. With a single alias bit, a               transfers, and hresetn has the minimum of    reset, PAD_WORDS
       later alias read of a core counter, or a                  C0. With link_clk stopped two hazards        reads), sums against
@@ -232,30 +232,30 @@ C1    With link_clk stopped at an hclk reset, the     serious   PAD_WORDS has an
                                                                 the specification states them with the       simulation cannot
                                                                 software rule that avoids them               show it.
                                                                 (specification 14.1, interface 4).
-C2    An alias read in the first cycle after its      minor     Release 1.2 already waits up to six hclk     ahb_errors,            pending
+C2    An alias read in the first cycle after its      minor     Release 1.2 already waits up to six hclk     ahb_errors,            passed
       domain's reset was taken to meet the reset                cycles (SETTLE_CYCLES) for a domain's reset  core_reset,
       request and end with ERROR, since the row gave            request to clear, so the read is taken. The  hclk_reset,
       no rule in hclk cycles.                                   case did not count that wait. The rows now   link_reset
                                                                 give the rule in hclk cycles from the
                                                                 release (interface 4).
-C3    A read whose acknowledge was sampled before     minor     The reply registers have no reset, so the    core_reset,            pending
+C3    A read whose acknowledge was sampled before     minor     The reply registers have no reset, so the    core_reset,            passed
       its domain's reset had no row, and it was not             read returns the value taken or ends with    link_reset
       clear whether a count could be reported twice.            ERROR, which is free. The reset clears the
                                                                 counter, so no count is reported twice
                                                                 (interface 4).
-C4    Interface 4 had no row for PAD_WORDS or its     minor     PAD_WORDS answers as usual during a core     counter_clear          pending
+C4    Interface 4 had no row for PAD_WORDS or its     minor     PAD_WORDS answers as usual during a core     counter_clear          passed
       alias during a core reset, gave one core cycle            reset, since the link domain counts on. A
       for a PAD_WORDS read, and gave a fixed outcome            read takes one cycle of its own domain's
       for an hclk reset during an alias read.                   clock. After an hclk reset the restart is
                                                                 free, within two far-clock cycles of the
                                                                 fall of hresetn, or for PAD_WORDS when a
                                                                 stopped link_clk restarts (interface 4).
-C5    The crossing table did not list the held        minor     Section 7.4 lists them as held data          signoff crossings and  pending
+C5    The crossing table did not list the held        minor     Section 7.4 lists them as held data          signoff crossings and  passed
       address and alias bits reaching the counters,             qualified by the reply's take. The 8.0 ns    exceptions of the ECO
       and no constraint was named for the new                   bound with no hold check is set by clock
       endpoints.                                                pair in the top's functional constraints,
                                                                 so it covers the new endpoints.
-C6    The plan gave no electrical limits for the new  minor     The repair stage is the release's, which     signoff electrical of  pending
+C6    The plan gave no electrical limits for the new  minor     The repair stage is the release's, which     signoff electrical of  passed
       nets and no decode fanout, and its cell counts            sizes drivers over Liberty's capacitance     the ECO
       missed the constant step bit of LOST_SAT.                 limit and repairs setup and hold. Every new
                                                                 net drives at most 8 loads. Four nets of
@@ -263,26 +263,26 @@ C6    The plan gave no electrical limits for the new  minor     The repair stage
                                                                 12 loads get a fanout buffer each. The ECO
                                                                 adds 901 cells, with 59 sg13g2_mux2 and
                                                                 677 sg13g2_nor2b (specification 14.2).
-C7    The plan took the added gate's delay from the   minor     The nor2b at count[7] lies on the LOST_SAT   signoff setup slack    pending
+C7    The plan took the added gate's delay from the   minor     The nor2b at count[7] lies on the LOST_SAT   signoff setup slack    passed
       counters' setup slack without a budget.                   path of quadrant 3, the top's worst at       of the ECO
                                                                 global route, and its delay comes out of
                                                                 that path's slack, no less than the +0.260
                                                                 ns of run T16. The ECO's sign-off run gives
                                                                 the result (specification 14.2).
-C8    The clock of the new scan flops was not         minor     Each alias flop is hung on the nearest hclk  scan-shift on the ECO  pending
+C8    The clock of the new scan flops was not         minor     Each alias flop is hung on the nearest hclk  scan-shift on the ECO  passed
       planned, nor their shift-mode hold or their               leaf with fewer than 8 sinks and is named    netlists (hclk chain
       match to the hclk tree.                                   in the frozen clock-tree exception. The      of 184 flops),
                                                                 repair stage's shift session repairs         clock-insertion,
                                                                 shift-mode hold, and the flat clock check    signoff shift-mode
                                                                 measures the match (specification 14.2,      hold
                                                                 14.3).
-C9    It was not stated whether the held address      minor     It loses it (C0). The cell plan lists the 9  signoff equiv and      pending
+C9    It was not stated whether the held address      minor     It loses it (C0). The cell plan lists the 9  signoff equiv and      passed
       keeps its reset, on which the frozen cells and            tie cells and the 7 start flops whose reset  frozen of the ECO
       the equivalence depend.                                   pin is reconnected, and equivalence is
                                                                 against the resynthesized patched RTL,
                                                                 which has no reset on them (specification
                                                                 14.2).
-C10   Software that reads the plain address and       minor     Interface 3.1 states both.                   none                   pending
+C10   Software that reads the plain address and       minor     Interface 3.1 states both.                   none                   no test
       subtracts its last reading is wrong once any
       agent reads an alias, and a register dump over
       0x000 to 0x3FC restarts all 23 counters.
@@ -294,20 +294,20 @@ the following table.
 ====  ==============================================  ========  ===========================================  =====================  ========
 Item  Failing case                                    Severity  Fix                                          Test or run            Result
 ====  ==============================================  ========  ===========================================  =====================  ========
-E1    With the clear riding COMMIT, which takes any   serious   COMMIT is unchanged. The clear uses new      every run of the       pending
+E1    With the clear riding COMMIT, which takes any   serious   COMMIT is unchanged. The clear uses new      every run of the       passed
       data and which the block's own bench writes on            addresses, which end with ERROR in release   release 1.2 bench on
       every commit, software written for release 1.2            1.2 (specification 14.1).                    the patched RTL and
       would clear the counters by accident.                                                                  the ECO netlist,
                                                                                                              ahb_errors on the
                                                                                                              unmapped addresses
                                                                                                              left
-E2    With the clear riding the pending copy, a       serious   The clear does not ride the pending copy.    counter_clear, alias   pending
+E2    With the clear riding the pending copy, a       serious   The clear does not ride the pending copy.    counter_clear, alias   passed
       later commit cancelled a clear already loaded.            Each alias read restarts its own counter on  reads against commits
       A COMMIT with the clear, then a TRACK write               the edge at which its value is taken         and configuration
       and a plain COMMIT 25 cycles later overwrote              (specification 14.1).                        writes
       it, so the window start took no clear while
       STATUS showed the commit.
-E3    Counts between the last read and the clear      serious   The alias returns the value and restarts     counter_clear, alias   pending
+E3    Counts between the last read and the clear      serious   The alias returns the value and restarts     counter_clear, alias   passed
       were erased unseen. At four events per cycle              the counter from the step held in that       reads of every
       22 core reads take 300 to 400 core cycles,                cycle. An hclk reset that discards an alias  counter in
       against a quiet span of 25 to 125 cycles                  reply loses its value, which the             mid-traffic with sums
@@ -315,20 +315,26 @@ E3    Counts between the last read and the clear      serious   The alias return
       lost about 1,400 EVENTS and any losses counted            interface 4).                                totals, and an hclk
       in between.                                                                                            reset during an alias
                                                                                                              read
-E4    Replacing the counters' fan-in cones would      serious   Every counter cell is kept, with one gate    signoff timing and     pending
+E4    Replacing the counters' fan-in cones would      serious   Every counter cell is kept, with one gate    signoff timing and     passed
       rebuild the top's tightest logic, about 2,000             per bit at the D pin and each restart        equiv of the ECO, its
       placed and repaired adder cells on the worst              through buffers of fanout 8 or less. Setup   cells moved and cells
       path, with a clear net of over 700 loads and              and hold are repaired after the edit, and    removed
       no repair step.                                           equivalence is checked register by register
                                                                 against the resynthesized patched RTL
                                                                 (specification 14.2).
-E5    STATUS could not tell when the counters were    minor     With read-and-clear, software knows when it  none beyond E3         pending
+E5    STATUS could not tell when the counters were    minor     With read-and-clear, software knows when it  none beyond E3         no test
       last cleared.                                             read each counter, so no record is needed.
 ====  ==============================================  ========  ===========================================  =====================  ========
 
-No run of release 1.3 has finished, so every result is pending. The
-races behind C0 and C1 cannot be shown by the zero-delay simulation of the
-testbench, so the runs named for those rows show only that the function
-around them is right. The races are closed by the design, through the
-reset-less held bits, the link end's own alias bit and the minimum length
-of hresetn, apart from the two ``PAD_WORDS`` hazards that software avoids.
+Every result is from run T17 and its sign-off run, and the release run R8
+rebuilt T17 and repeated each test and check (Release 1.3, section 2).
+C10 and E5 need no test. The races behind C0 and C1 cannot be shown by the
+zero-delay simulation of the testbench, so the runs named for those rows
+show only that the function around them is right. The races are closed by
+the design, through the reset-less held bits, the link end's own alias bit
+and the minimum length of hresetn, apart from the two ``PAD_WORDS``
+hazards that software avoids. No run stops link_clk around an hclk reset
+that cuts a ``PAD_WORDS`` alias read, and no run cuts a ``PAD_WORDS`` alias
+read with an hclk reset, since the testbench cannot tell how many pad
+words the lost reply held: the hclk resets of counter_clear cut alias
+reads of ``EVENTS1`` and ``LOST_GAP3``.

@@ -662,7 +662,10 @@ Stage                  Setup (ns)    Hold (ns)  Electrical
 Clock tree, partition  0.1           0.15       slew 20%
 Clock tree, top        0.6           0.15       slew 20%
 Global route           none          0.03       slew 20%, capacitance 45%
-ECO                    0.05 (func)   0.05       none, met before the stage
+ECO                    0.05 (func)   0.05       no margin; a driver over
+                                                Liberty's capacitance limit,
+                                                or of an SRAM input slower
+                                                than 0.45 ns, is sized up
 =====================  ============  =========  ================================
 
 The clock tree's hold margin covers the routed wires, which slow the tree
@@ -1227,13 +1230,20 @@ table.
 =================================  ==========  =====================  =======  ===========
 Figure                             T16         Planned                Limit    Release 1.3
 =================================  ==========  =====================  =======  ===========
-Synthesized cells                  14,552      about 15,450           24,000   pending
-Cells after routing, without fill  22,729      23,630 before repair   -        pending
-Start cells moved or removed       -           0                      0        pending
-Flops on the hclk chain            182         184                    -        pending
-Setup, func, slow corner           +0.260 ns   +0.05 ns or more       0 ns     pending
-Hold, func                         +0.075 ns   +0.05 ns or more       0 ns     pending
+Synthesized cells                  14,552      about 15,450           24,000   15,256
+Cells after routing, without fill  22,729      23,630 before repair   -        23,649
+Start cells moved or removed       -           0                      0        0
+Flops on the hclk chain            182         184                    -        184
+Setup, func, slow corner           +0.260 ns   +0.05 ns or more       0 ns     +0.249 ns
+Hold, func                         +0.075 ns   +0.05 ns or more       0 ns     +0.075 ns
 =================================  ==========  =====================  =======  ===========
+
+The release 1.3 column comes from run T17 and its sign-off run, which the
+release run R8 rebuilt. The cells after routing are the 901 of the edit,
+one hold buffer of the repair stage and 18 antenna diodes; sign-off's
+``[frozen]`` check counts 902 added, with no antenna diode, and none moved,
+removed or resized. Setup and hold are sign-off's worst, hold over all
+corners.
 
 14.3 Verification
 -----------------

@@ -63,6 +63,7 @@ T15  dtp_top   clock tree    +0.792    0.000     +0.146    not run   not run  53
 T15  dtp_top   global route  +0.108    0.000     +0.032    0         not run  544,498 um2, 35.3%  dtp_top_gates.rst
 T15  dtp_top   sign-off      +0.260    0.000     +0.075    0         0        545,090 um2, 35.4%  dtp_top_gates.rst
 T16  dtp_top   sign-off      +0.260    0.000     +0.075    0         0        545,089 um2, 35.4%  dtp_top_gates.rst
+T17  dtp_top   sign-off      +0.249    0.000     +0.075    0         0        554,058 um2, 36.0%  dtp_top_counter_clear.rst
 ===  ========  ============  ========  ========  ========  ========  =======  ==================  =====================
 
 The Q5 sign-off run was stopped after its timing checks, and its slack
@@ -98,3 +99,8 @@ The release runs R6 and R7, ``make signoff`` of commits a02c322 and
 293fd4e from empty build folders, rebuilt Q10 and T16 byte for byte, so
 they have no rows of their own (Release 1.1, section 2, and Release 1.2,
 section 2).
+
+T17 is the counter read-and-clear ECO of release 1.3 on T16's routed
+database, rebuilt by make in the same build folder. Its area is
+sign-off's cell area of the ECO database, and its utilization is taken
+over the free core of T6, as for T16.

@@ -425,10 +425,17 @@ eco-checks:
 
 .PHONY: entry-gate-slack
 
+ENTRY_GATE_DB ?= $(TOP)/final.odb
+
 entry-gate-slack:
 	mkdir -p $(CHECKS)/entry_gates
 	for corner in slow typ fast; do \
-	    $(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(TOP)/final.odb SPEF=$(TOP_PARASITICS) CORNERS=$$corner \
+	    $(call level_env,dtp_top) CLOCK_TREE=1 FROM=$(ENTRY_GATE_DB) SPEF=$(TOP_PARASITICS) CORNERS=$$corner \
 	        OUT=$(CHECKS)/entry_gates $(CHECK_OPENROAD) scripts/entry_gate_slack.tcl 2>&1 | grep "^entry gate\|rror"; \
 	done | tee $(CHECKS)/entry_gates/slack.txt
 	test $$(grep -c "^entry gate enables" $(CHECKS)/entry_gates/slack.txt) -eq 6
+
+# The same report on the counter clear ECO
+.PHONY: eco-entry-gate-slack
+eco-entry-gate-slack:
+	$(MAKE) --no-print-directory entry-gate-slack ENTRY_GATE_DB=$(ECO)/final.odb CHECKS=$(ECO_CHECKS) TOP_PARASITICS=$(ECO)/dtp_top
