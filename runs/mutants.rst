@@ -1,9 +1,9 @@
 .. ------------------------------------------------------------------
-.. mutants.rst   Surviving mutants of releases 1.0 to 1.2
+.. mutants.rst   Surviving mutants of releases 1.0 to 1.3
 .. ------------------------------------------------------------------
 
 ========================================
-Surviving mutants of releases 1.0 to 1.2
+Surviving mutants of releases 1.0 to 1.3
 ========================================
 
 1. Result
@@ -273,4 +273,50 @@ window waits on the reload and not on the init count.
 No new test found a design fault, so ``tb/pending`` holds nothing. In R7
 the bench's eleven runs took 5.4 s of simulation on the RTL, against the
 limit of 40 s.
+
+6. Release 1.3
+==============
+
+Release 1.3 is a functional ECO at the top, checked as its own sign-off
+level, ``dtp_top_counter_clear``, on the patched RTL and the patched
+bench, which adds the counter_clear run. The partition is unchanged, and
+so are its draw and its counts. Sign-off draws the ECO level's mutants
+from the patched RTL, so its draw differs from that of ``dtp_top`` and its
+mutants are numbered anew. The counts of the ECO level's sign-off run on
+T17 (the ``--record`` run) are given in the following table, beside
+``dtp_top`` of release 1.2.
+
+=====================  ======================  =====================  ======================
+Level                  Figure                  Release 1.2 (dtp_top)  Release 1.3 (T17)
+=====================  ======================  =====================  ======================
+dtp_top_counter_clear  Lines covered           839 of 841             849 of 851
+dtp_top_counter_clear  Branches covered        305 of 306             310 of 311
+dtp_top_counter_clear  All modules, normal     28 of 30               28 of 30
+dtp_top_counter_clear  Control logic, normal   19 of 20               19 of 20
+=====================  ======================  =====================  ======================
+
+The uncovered line pair and branch are the default item of the transfer
+state machine in ``dtp_regs``, which release 1.2 leaves uncovered too
+(section 2). Of the new logic, the draw took the take of the core end's
+reply (``request_seen && !acknowledge``, mutant 4), caught by ahb_errors,
+and the restart value of a counter (a bit of ``{0, step_held}`` stuck at
+1, mutant 9), caught by ahb_errors. A restart decoded for the wrong
+quadrant is not in this draw. Such a fault can escape a run that reads the
+aliases in one order only, when no count of the wrongly restarted counter
+falls between the two reads, so counter_clear reads them in rising and
+falling order by turns.
+
+The three survivors are those of release 1.2 under new numbers, and each
+keeps its reason from section 5:
+
+- 7 (all): ``u_quad3.u_ctrl.gap_count[9]`` stuck at 0
+  (rtl/dtp_quad_ctrl.sv:115), dtp_top 6 of release 1.2,
+- 14 (all): the clock of entry 95's gate inverted at its ``CLK`` pin
+  (rtl/dtp_clock_gate.sv:12), dtp_top 12 of release 1.2,
+- 99 (control): ``u_quad2.u_tracker.fetched_valid`` never reset
+  (rtl/dtp_tracker.sv:40), dtp_top 99 of release 1.2.
+
+Mutant 110 (control), the bank's read enable stuck at 1, was set aside by
+rule and redrawn, as in release 1.2. The release bars of the ECO level are
+given in Release 1.3, section 3.
 

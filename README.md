@@ -27,6 +27,7 @@ Each release is named by its commit. The repository holds no tags.
 | 1.0 | `72378a0` | first release, both levels signed off (run R4) |
 | 1.1 | `a02c322` | each of the top's 128 queue entries clocked through its own gate, in place of 2,688 hold muxes; fewer cells and less power, same function, ports and interface (run R6) |
 | 1.2 | `293fd4e` | the testbench and model only: a run at bin shift 3 through every queue entry, and a check in every run that no count meets a sweep write-back; one more mutant of the top caught, the design and its layout unchanged (run R7) |
+| 1.3 | `7df6ddf` | a read-and-clear alias of each of the 23 statistics counters, at its address plus 0x200, built as a functional ECO on the routed top of release 1.2; partition, ports, pins, outline, placement and clock tree unchanged (run R8) |
 
 Release 1.0 stays buildable from its commit: check out `72378a0` into a
 fresh folder, link `build/` to an empty folder, and run `make signoff`, then
@@ -35,6 +36,42 @@ model and limits equal the locked ones, but the partition's bench
 `tb/dtp_quad_tb.sv`, which the lock now also holds, came after that commit,
 so `signoff lock` on a fresh checkout of it fails on that one file. The
 rebuild of release 1.0 was not run again for this release.
+
+## Status of release 1.3
+
+Release 1.3 is built from commit `7df6ddf`. It gives each of the 23
+statistics counters a read-and-clear alias at its own address plus 0x200:
+a read of the alias returns the counter's value and restarts the counter
+from the step that it holds in that cycle, so that every counted event or
+word appears in exactly one read (specification, section 14; interface,
+sections 3.2 and 4). Every address of release 1.2 behaves as before, and
+no port changes. The change is a functional ECO on the routed top of
+release 1.2: `eco/` holds the patch of the RTL and the patch of the
+testbench and model, `make` applies them to copies under
+`build/dtp_top_counter_clear/src`, resynthesizes the patched RTL with the
+release's script, and `flow/dtp_top_counter_clear.tcl` edits the routed
+top database that make rebuilds from the frozen scripts of release 1.2.
+The edit keeps every counter cell and adds one gate at each count bit's D
+pin, the restart decodes, buffer trees of fanout 8 or less, two alias scan
+flops on the hclk chain and their tie cells, 901 cells in all; the
+release's repair stage then runs on the extracted result. The partition,
+its views, the top's outline, ports, pins, placement and clock tree are
+those of release 1.2.
+
+Run T17, the ECO built by make on a rebuild of T16 in one build folder,
+gave SIGNOFF PASS for `dtp_top_counter_clear` (31 checks) and passed every
+project check on the ECO netlists with its bad case (`eco checks: 15
+passed, 0 failed`). It added 902 cells and 18 antenna diodes, with no start
+cell moved, removed or resized, and the sign-off setup slack went from
++0.260 ns to +0.249 ns, with hold at +0.075 ns. The release run R8, one
+`make signoff` of commit `7df6ddf` on a clean checkout with `build/` linked
+to an empty folder, had not finished when this was written, so release
+1.3 is not yet signed off by a release run, and the figures of this README
+for release 1.3 come from T17 on commit `7df6ddf`.
+
+The ECO's own record is [runs/dtp_top_counter_clear.rst](runs/dtp_top_counter_clear.rst)
+(run T17, which R8 rebuilt), and the release's is
+[runs/release_1_3.rst](runs/release_1_3.rst).
 
 ## Status of release 1.2
 
@@ -86,43 +123,46 @@ The figures below come from the release run R6 on commit `a02c322`
 (partition run Q10, top run T16), beside those of release 1.0 (run R4,
 partition Q10, top T11). Release 1.2's run R7 rebuilt R6's layout byte for
 byte and gave the same figures, so the release 1.1 column also stands for
-release 1.2. Slack and clock figures are sign-off's, on extracted
-parasitics, unless a project check is named.
+release 1.2. The release 1.3 column comes from the ECO run T17 on T16's
+database, with its sign-off run and the project's checks on the ECO
+netlists, and the release run R8 rebuilt it (Release 1.3, section 2).
+Slack and clock figures are sign-off's, on extracted parasitics, unless a
+project check is named.
 
-| Target | Specification | Release 1.0 (R4) | Release 1.1 (R6) | Run |
-|---|---|---|---|---|
-| Throughput | 4.0 events per cycle sustained | 4.0 | 4.0 | bench workload, both levels |
-| Sweep of a quadrant | at most 1,100 cycles | 1,073 | 1,073 | bench workload |
-| Setup, func, slow corner | no negative slack | partition +0.700 ns, top +0.211 ns, flat +0.482 ns | partition +0.700 ns, top +0.260 ns, flat +0.482 ns | Q10, T16, flat-timing |
-| Hold, func and shift, all corners | no negative slack | partition +0.086 ns, top +0.070 ns, flat +0.061 ns | partition +0.086 ns, top +0.075 ns, flat +0.042 ns | Q10, T16, flat-timing |
-| Recovery and removal | met at every corner | met, flat removal +0.097 ns at worst | met, flat removal +0.116 ns at worst | T16, flat-timing |
-| Queue entry gate enables | no negative slack, every corner | none | setup +1.578 ns, hold +0.305 ns | T16, entry-gate-slack |
-| core_clk insertion, flat | at most 5.1 ns | 2.919 ns slow, 1.292 ns fast | 3.017 ns slow, 1.302 ns fast | T16, clock-insertion |
-| core_clk skew, flat | at most 0.8 ns | 0.252 ns slow, 0.107 ns fast | 0.373 ns slow, 0.138 ns fast | T16, clock-insertion |
-| Entry flops against the top's other flops, flat | within 0.1 ns | -0.012 ns slow (no gates) | +0.077 ns slow, +0.036 ns fast | T16, clock-insertion |
-| Static IR drop | at most 3% (2.0% partition, 1.0% top) | 0.08% partition, 0.07% top | 0.08% partition, 0.085% top | Q10, T16 |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met at both levels | met at both levels | Q10, T16 |
-| Partition utilization | 52% | 52.2% | 52.2% | Q10, quad-utilization |
-| Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T16 |
-| DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | Q10, T16 |
-| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220 | worst 214.9, no gate over 220 | Q10, T16, antenna-strict |
-| Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches | 41,174 cycles, every word matches | T16, stops-netlist |
-| Top cells, synthesized | at least 2,000 fewer than 17,364 | 17,364 | 14,552 | T16 |
-| Top cells after routing | fewer than 26,213 | 26,213 | 22,729 | T16 |
-| Top cell area after routing | none | 601,191 um2 | 545,089 um2 | T16 |
-| Power on the workload | below 127.4 mW | 127.4 mW | 115.3 mW | T16, sign-off power |
-| Top logic and clock power | none | 45.5 mW, clock 17.5 mW | 33.4 mW, clock 10.7 mW | T16, sign-off power |
-| Top wire length | none | 2,000,476 um | 2,167,619 um | T16 |
-| Placed cells of both levels | about 64,000 | 58,937 | 55,453 | Q10, T16 |
-| Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | Q10 |
-| Top cells | about 12,000, planned size corrected to 14,552 | 17,364 synthesized | 14,552 synthesized | T16 |
-| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | R6 and R7, handoff-interface |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | Q10, T16, release runs R6 and R7 |
+| Target | Specification | Release 1.0 (R4) | Release 1.1 (R6) | Release 1.3 (T17, R8) | Run |
+|---|---|---|---|---|---|
+| Throughput | 4.0 events per cycle sustained | 4.0 | 4.0 | 4.0 | bench workload, both levels |
+| Sweep of a quadrant | at most 1,100 cycles | 1,073 | 1,073 | 1,073 | bench workload |
+| Setup, func, slow corner | no negative slack | partition +0.700 ns, top +0.211 ns, flat +0.482 ns | partition +0.700 ns, top +0.260 ns, flat +0.482 ns | partition +0.700 ns, top +0.249 ns, flat +0.397 ns | Q10, T16 and T17, flat-timing |
+| Hold, func and shift, all corners | no negative slack | partition +0.086 ns, top +0.070 ns, flat +0.061 ns | partition +0.086 ns, top +0.075 ns, flat +0.042 ns | partition +0.086 ns, top +0.075 ns, flat +0.039 ns | Q10, T16 and T17, flat-timing |
+| Recovery and removal | met at every corner | met, flat removal +0.097 ns at worst | met, flat removal +0.116 ns at worst | met, flat removal +0.129 ns at worst | T16 and T17, flat-timing |
+| Queue entry gate enables | no negative slack, every corner | none | setup +1.578 ns, hold +0.305 ns | setup +1.546 ns, hold +0.305 ns | T16 and T17, entry-gate-slack and eco-entry-gate-slack |
+| core_clk insertion, flat | at most 5.1 ns | 2.919 ns slow, 1.292 ns fast | 3.017 ns slow, 1.302 ns fast | 3.024 ns slow, 1.305 ns fast | T16 and T17, clock-insertion |
+| core_clk skew, flat | at most 0.8 ns | 0.252 ns slow, 0.107 ns fast | 0.373 ns slow, 0.138 ns fast | 0.370 ns slow, 0.138 ns fast | T16 and T17, clock-insertion |
+| Entry flops against the top's other flops, flat | within 0.1 ns | -0.012 ns slow (no gates) | +0.077 ns slow, +0.036 ns fast | +0.075 ns slow, +0.034 ns fast | T16 and T17, clock-insertion |
+| Static IR drop | at most 3% (2.0% partition, 1.0% top) | 0.08% partition, 0.07% top | 0.08% partition, 0.085% top | 0.08% partition, 0.085% top | Q10, T16 and T17 |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met at both levels | met at both levels | met at both levels | Q10, T16 and T17 |
+| Partition utilization | 52% | 52.2% | 52.2% | 52.2% | Q10, quad-utilization |
+| Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T16 and T17 |
+| DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | Q10, T16 and T17 |
+| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220 | worst 214.9, no gate over 220 | not run on the ECO | Q10, T16, antenna-strict |
+| Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches | 41,174 cycles, every word matches | 41,174 cycles, every word matches | T16 and T17, stops-netlist |
+| Top cells, synthesized | at least 2,000 fewer than 17,364 | 17,364 | 14,552 | 15,256 | T16 and T17 |
+| Top cells after routing | fewer than 26,213 | 26,213 | 22,729 | 23,649 | T16 and T17 |
+| Top cell area after routing | none | 601,191 um2 | 545,089 um2 | 554,058 um2 | T16 and T17 |
+| Power on the workload | below 127.4 mW | 127.4 mW | 115.3 mW | 115.3 mW | T16 and T17, sign-off power |
+| Top logic and clock power | none | 45.5 mW, clock 17.5 mW | 33.4 mW, clock 10.7 mW | 33.4 mW, clock 10.7 mW | T16 and T17, sign-off power |
+| Top wire length | none | 2,000,476 um | 2,167,619 um | 2,216,916 um | T16 and T17 |
+| Placed cells of both levels | about 64,000 | 58,937 | 55,453 | 56,373 | Q10, T16 and T17 |
+| Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | Q10 |
+| Top cells | about 12,000, planned size corrected to 14,552 | 17,364 synthesized | 14,552 synthesized | 15,256 synthesized | T16 and T17 |
+| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | equal, 2,447 rows (T17) | R6, R7 and R8, handoff-interface |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | PASS at all three levels | Q10, T16 and T17, release runs R6, R7 and R8 |
 
 Power is taken at the typical corner on the workload run's activity, with
 each partition counted at the 20.0 mW of its own run. The top's own logic
 and clock power is sign-off's total less the partitions and SRAMs
-(81.85 mW in both releases).
+(81.85 mW in all three releases).
 
 ## Status
 
@@ -142,7 +182,13 @@ shift-mode clock balance, port buffers, the FIFO SRAM pins, hold on
 extracted parasitics, flat timing on joined parasitics at the slow, typical
 and fast corners, the kit's stricter antenna deck, the hand-off set (`make
 handoff`) with its interface held to release 1.0's, and releases 1.0,
-1.1 and 1.2. Release 1.1's own targets are met: 2,812 fewer synthesized top
+1.1, 1.2 and 1.3. Release 1.3's counter read and clear is specified
+(specification, section 14; interface, sections 3.2 and 4; integration
+notes, section 4), reviewed (Design review record, section 7, rows C0 to
+C10 and E1 to E5), built as a scripted ECO on the routed top and signed
+off as the level `dtp_top_counter_clear`, with every project check run on
+the ECO netlists and the release 1.2 bench passing on the patched RTL and
+on the ECO netlists. Release 1.1's own targets are met: 2,812 fewer synthesized top
 cells, 3,484 fewer after routing, and 12.1 mW less power on the workload.
 Release 1.2 gives each survivor of release 1.1 a test or a reason: the
 fine_bins run catches dtp_top 0, every run checks the margin that keeps an
@@ -151,8 +197,8 @@ why no sweep reaches the sweep counter's limit (dtp_top 6, dtp_quad 99).
 The top's planned size is corrected to its synthesized count of 14,552
 cells (specification, section 9.9; review row R14).
 
-Open: three mutants of the top and two of the partition survive at the
-normal draw, and four and three at the release bars, although the
+Open: three mutants of the top, the same three at the ECO level, and two
+of the partition survive at the normal draw, and four and three at the release bars, although the
 `mutants` check passes its bars at both levels. None is
 reached by a legal stimulus at a block port in zero-delay simulation, and
 each is listed with its reason in
@@ -163,7 +209,11 @@ GDS, which differs from R6's only in its time stamps. The top's wire is 8%
 longer than in release 1.0, since the scan chains keep each queue entry's
 flops together. The SPEF files of each level carry one nominal extraction,
 which sign-off and the ECO stage scale by corner, and so flat timing reads
-the files as written. Each run record in [runs/](runs/) lists what it left
+the files as written. The kit's stricter antenna deck and its density rules were not run
+on the ECO's GDS. The counter_clear run does not cut a `PAD_WORDS` alias
+read with an hclk reset, nor stop link_clk around one, and the races that
+the reset-less held bits and the minimum hresetn pulse close cannot be
+shown by its zero-delay simulation (Design review record, section 7). Each run record in [runs/](runs/) lists what it left
 unchecked.
 
 ## Build and test
@@ -181,23 +231,30 @@ simulation and its bad case, the simulation of the distributor's queue
 entry writes and its bad case, the partition flow through placement with
 its floorplan and scan check and the bad case that the check must catch,
 the early sign-off checks of both levels, the check of the synthesized
-top's 128 queue entry gates and its bad case, and the top's floorplan check
-with its bad case. `.ci/run` calls it. Each stage of the flow is a make target
+top's 128 queue entry gates and its bad case, the top's floorplan check
+with its bad case, and for the counter clear ECO the bench, mutants and
+coverage on the patched sources, the bad case of a counter that restarts
+one cycle late, and the early check of the resynthesized patched RTL. `.ci/run` calls it. Each stage of the flow is a make target
 (`make quad-final`, `make top-final`), with its database under
 `build/<level>/`. `make signoff` rebuilds both levels to GDS, the ECO stage
-included, runs `signoff` on each and then the project's own checks, each
-with the bad case that it must catch. `make handoff` packs the hand-off set
-into `build/handoff/` and compares the top's interface with release 1.0's,
-`make entry-gate-slack` reports the slack of the queue entry gates'
-enables at each corner, and `make antenna-strict density` runs the kit's
+included, and the counter clear ECO on the routed top (`make eco-final`,
+under `build/dtp_top_counter_clear/`), runs `signoff` on the partition, the
+top and the ECO, and then the project's own checks on the release and on
+the ECO, each with the bad case that it must catch. `make eco-checks` runs
+the ECO's checks alone. `make handoff` packs the hand-off set, with the top
+from the ECO, into `build/handoff/` and compares the top's interface with
+release 1.0's,
+`make entry-gate-slack` and `make eco-entry-gate-slack` report the
+slack of the queue entry gates' enables at each corner, and `make antenna-strict density` runs the kit's
 stricter antenna deck and its density rules on both GDS files.
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/, tb/ | reference model and self-checking top-level testbench |
+| eco/ | the counter clear ECO's patches of the RTL, and of the testbench and model, and its design file |
 | constraints/ | SDC by level and mode |
-| flow/ | Yosys and OpenROAD scripts, one per stage |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and the counter clear edit |
 | scripts/ | the project's own checks and reports |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes and review record |
