@@ -95,7 +95,8 @@ the bench's run time equals R6's. The release is recorded in
 [runs/release.rst](runs/release.rst). The mutant counts below come from
 R7 on commit `293fd4e`, and the figures of the targets table from R6 on
 commit `a02c322`, which R7 reproduced. Later commits than `293fd4e` add
-records and documents only.
+release 1.3's ECO beside release 1.2, whose RTL, bench, model, flow
+scripts and constraints they leave as they are.
 
 The mutants that the testbench catches are given in the following table.
 The normal draw is that of `make signoff`, where the partition's own bench
