@@ -132,3 +132,18 @@ The flat setup slack fell by 0.085 ns, on the path from ``step_held[0]``
 to ``count[16]`` of ``EVENTS3``, whose new ``sg13g2_nor2b`` at the D pin
 adds 0.217 ns. The counters' paths stay the top's worst at the slow corner,
 with +0.249 ns at sign-off against the ECO margin of 0.05 ns.
+
+6. Stricter antenna deck
+========================
+
+``make antenna-strict`` with ``DECK_LEVELS=dtp_top`` and the ECO's GDS
+(``DECK_GDS_dtp_top=build/dtp_top_counter_clear/dtp_top.gds``,
+``CHECKS=build/checks_counter_clear``, 2 threads) took 975 s and gave::
+
+    PASS antenna strict dtp_top: no gate over 220, 10 between 200 and 220, worst ratio 214.9
+
+The ten gates are those of T16 in release 1.1's run R6 (Release 1.1,
+section 5): six inside the partitions, up to 214.9, and four outside them,
+two at 202.1 and two at 200.5. The ECO's nets and its 18 diodes added none.
+The density rules were not run on T17's GDS.
+
