@@ -82,8 +82,23 @@ took 16 minutes and the final stage with GDS and extraction one more.
 check that does not read the partition's sign-off report before that
 report was written (the partition's own run in the same folder had not yet
 finished). A second run with ``--record``, after it, gave the verdict in
-section 5 and the ECO's row of ``runs/signoff.csv``. The ``[frozen]`` check
-compared the final database with T16's and gave the following figures.
+section 5 and the ECO's row of ``runs/signoff.csv``. Its last line and the
+items of the ``frozen``, ``goals`` and ``equiv`` checks were::
+
+    SIGNOFF PASS dtp_top_counter_clear: 31 passed; not applicable: rebuilt, faults, record
+    frozen   ports, pins, pin_order, outline, placement: 0 changes each
+    frozen   clock_tree: 0 changes (note: frozen.except allows 2 changes)
+    frozen   listed: 0 frozen.except names that match no change
+    goals    cells_added: 902 (at most 920)
+    goals    cells_moved: 0 (at most 0)
+    goals    cells_removed: 0 (at most 0)
+    equiv    registers: 5071 of 5071 registers' next states proved equal to the synthesised netlist
+    equiv    outputs: 100 of 100 outputs proved equal to the synthesised netlist
+    equiv    macros: 928 of 928 macro inputs proved equal to the synthesised netlist
+
+The record check was not applicable in that run, since it wrote the row.
+The ``[frozen]`` check compared the final database with T16's and gave the
+following figures.
 
 =====================  =======  =======================================
 Figure                 T17      Bound
