@@ -83,7 +83,8 @@ check that does not read the partition's sign-off report before that
 report was written (the partition's own run in the same folder had not yet
 finished). A second run with ``--record``, after it, gave the verdict in
 section 5 and the ECO's row of ``runs/signoff.csv``. Its last line and the
-items of the ``frozen``, ``goals`` and ``equiv`` checks were::
+items of the ``frozen``, ``goals`` and ``equiv`` checks were, the first
+five frozen items joined in one line::
 
     SIGNOFF PASS dtp_top_counter_clear: 31 passed; not applicable: rebuilt, faults, record
     frozen   ports, pins, pin_order, outline, placement: 0 changes each
