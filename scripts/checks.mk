@@ -396,9 +396,10 @@ run_checks = for check in $(1); do \
 
 signoff: export GATES_NETLIST = $(TOP_NETLIST)
 
-# Both levels and the ECO to GDS, the sign-off command on each, then the
+# Both levels and the ECO to GDS, with the ECO's resynthesized netlist that
+# its sign-off compares against, the sign-off command on each, then the
 # project's own checks. Every step runs, and the last line counts them.
-signoff: quad-final quad-abstract top-final eco-final
+signoff: quad-final quad-abstract top-final eco-final eco-synth
 	@passed=0; failed=0; \
 	for level in dtp_quad dtp_top dtp_top_counter_clear; do \
 	    echo "=== signoff run signoff/$$level.toml"; \
