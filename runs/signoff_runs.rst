@@ -29,6 +29,8 @@ R5    421246c  Q10, T11          53 min      SIGNOFF PASS, 30    SIGNOFF PASS, 3
 R6    a02c322  Q10, T16          1 h 36 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R6a   fa93db7  Q10, T16          not taken   SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R7    293fd4e  Q10, T16          1 h 39 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
+R8    7df6ddf  Q10, T16, T17     running     SIGNOFF PASS, 30    SIGNOFF PASS, 31
+R9    379ceb0  Q10, T16          stopped     no verdict          no verdict
 ====  =======  ================  ==========  ==================  ==================
 
 R6 is the release run of release 1.1, with 8 threads for the top's detailed
@@ -44,6 +46,15 @@ and ended with "signoff: 19 passed, 0 failed" and the same check lines as
 R6. Its timer was stopped by mistake while the flow ran, so its wall time
 was not taken, and it ran beside other work. R7 is the release run of
 release 1.2 (Release 1.2, section 1).
+
+R8 and R9 also build and sign off the counter clear ECO of release 1.3,
+``dtp_top_counter_clear``, on T16's routed database. In R8 that third
+level failed, because ``make signoff`` did not build the ECO's patched
+sources and resynthesized netlist, which commit 379ceb0 mends; the ECO
+then passed on R8's build in R8a (Release 1.3, sections 1 and 3). R9 ran
+commit 379ceb0 at a low priority beside R8, rebuilt Q10 and T16 byte for
+byte, and was stopped in the counter clear edit before any sign-off,
+since it could not end within the session.
 
 R3 started from a copy of R2's build (``dtp_quad/`` and ``dtp_top/``), so
 make ran again only what the changed ECO script feeds: the ECO stage of

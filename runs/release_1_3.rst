@@ -1,0 +1,148 @@
+.. ------------------------------------------------------------------
+.. release_1_3.rst   Release 1.3 runs and hand-off set
+.. ------------------------------------------------------------------
+
+===========
+Release 1.3
+===========
+
+1. Release run R8
+=================
+
+Release 1.3 adds the read-and-clear aliases of the statistics counters as
+a functional ECO on the routed top of release 1.2 (Carmel-DTP depth
+tracker specification, section 14). The RTL, testbench, model, flow
+scripts and constraints of release 1.2 are unchanged, and the ECO's
+sources are the patches in ``eco/``.
+
+Run R8 is one ``make signoff`` on a fresh clone of commit 7df6ddf, with
+``build/`` linked to an empty folder under /var/cache and the thread
+counts of the Makefile (4 for every stage, 8 for the detailed routing of
+both levels, for the top's ECO stage and for the counter clear edit and its
+repair). It rebuilt both levels from synthesis to GDS and the counter
+clear ECO on the routed top, ran ``signoff`` on the partition, the top and
+the ECO, and then ran the project's checks on the release and on the ECO.
+For most of its time it shared the machine with two CI runs, the stricter
+antenna deck on T17's GDS and, from 17:00 to 18:29, with run R9 (section
+5), so its part times below are longer than R7's.
+
+=====================================  ==========
+Part                                   Minutes
+=====================================  ==========
+Partition, synthesis to timing views   12
+Top, synthesis to global route         15
+Top, detailed route                    30
+Top, ECO stage and final stage         19
+Counter clear edit                     17
+Counter clear repair and final stage   18
+Sign-off of the partition              8
+Sign-off of the top                    43
+Sign-off of the ECO                    running
+Project checks and bad cases           running
+=====================================  ==========
+
+The run had not ended when this was written.
+
+The verdicts of the run are given in the following table.
+
+=====================  ==============  =============  =====================================
+Level                  Verdict         Checks passed  Checks not passed
+=====================  ==============  =============  =====================================
+dtp_quad               SIGNOFF PASS    30             none
+dtp_top                SIGNOFF PASS    31             none
+dtp_top_counter_clear  SIGNOFF FAIL    not ended  design, size, equiv, rtl, bench, mutants, coverage, gatesim, power, ir, macros (errors, section 1)
+=====================  ==============  =============  =====================================
+
+The ECO level failed because ``make signoff`` did not build the ECO's
+patched sources (``build/dtp_top_counter_clear/src``) nor its resynthesized
+netlist (``build/dtp_top_counter_clear/synth.v``), which its sign-off
+configuration reads as the design's files, the bench's files and
+``files.synth``. The ECO's edit and final stages do not need them, and in
+run T17 they had come from ``make eco-early``, so the omission showed only
+in a clean build. The sign-off printed, for example::
+
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/dtp_top_counter_clear/synth.v
+    FAIL  design       2 of 4 items passed, 0 s
+            fail files: 25 named files do not exist: build/dtp_top_counter_clear/src/rtl/dtp_pkg.sv, ...
+
+Every check that reads only the layout passed, among them slack, corners,
+electrical, parasitics, crossings, structure, placement, grid and
+antenna. Commit 379ceb0 makes the ``signoff`` target depend on
+``eco-synth``, which builds both. The project's checks of R8 gave::
+
+    (not ended when this was written)
+
+2. Layouts rebuilt
+==================
+
+R8 rebuilt run T17 exactly. Its final databases, netlists, DEF files, LEF
+and Liberty views of the partition and the top, and the ECO's edit
+database, final database, netlist and DEF are byte-identical to those of
+the build folder in which T17 was made, and the SPEF files differ only in
+their date lines. The routed picture that ``flow/image.tcl`` draws from
+that folder's top database is byte-identical to
+``runs/dtp_top_routed.png``, the picture of T16 that R6 and R7 reproduced,
+and the partition's and top's record checks passed against R7's rows, so
+release 1.2's layout is unchanged. The ECO's resynthesized netlist, built
+in R8a (section 3), is byte-identical to T17's. The figures of the ECO are
+therefore those of the ECO run T17 (ECO run record, sections 4 and 5).
+
+3. Sign-off of the ECO on R8's build, R8a
+=========================================
+
+R8a is the ECO's sign-off on a copy of R8's build folder (without R8's
+ECO sign-off and check folders) in a fresh clone of commit 379ceb0. ``make
+eco-synth`` there patched the sources and resynthesized the ECO in 29 s,
+and rebuilt no layout stage. ``signoff run
+signoff/dtp_top_counter_clear.toml`` then gave::
+
+    (not ended when this was written)
+
+4. Release sign-off and hand-off
+================================
+
+``signoff run --release`` was run on R8's build for the partition and the
+top, and on R8a's for the ECO, each with its own output folder, and
+gave::
+
+    (not ended when this was written)
+
+``make handoff`` in R8a's clone brought the partition and the ECO up to
+date, which rebuilt nothing, and packed the set in 2 min 21 s: 19 files,
+155 MB, with the top's files from the ECO. Its manifest names commit
+379ceb0 and a clean tree. Its checks gave::
+
+    PASS pins dtp_top.lef against dtp_top.v: 294 pins
+    PASS pins dtp_quad.lef against dtp_quad.v: 107 pins
+    PASS pins dtp_quad_slow.lib against dtp_quad.lef: 109 pins
+    PASS pins dtp_quad_typ.lib against dtp_quad.lef: 109 pins
+    PASS pins dtp_quad_fast.lib against dtp_quad.lef: 109 pins
+    PASS layout dtp_quad in dtp_top.gds against dtp_quad.gds: 81385 instances, 60829 shapes
+    PASS interface: 2447 rows match dtp_top_interface_1.0.txt
+
+The interface, ports and pins of the ECO equal release 1.0's, as in
+releases 1.1 and 1.2.
+
+5. Not run and open
+===================
+
+No single clean ``make signoff`` has given SIGNOFF PASS at all three
+levels. R8 passed the partition and the top and failed the ECO for the
+missing prerequisite of section 1, and the ECO passed in R8a on R8's
+build after the fix. Run R9, a ``make signoff`` of commit 379ceb0 on a
+fresh clone and an empty build folder, started at 17:00 at a low priority
+beside R8. It had rebuilt the partition and the top, byte for byte as R8,
+and was in the counter clear edit when it was stopped at 18:29, since its
+checks could not end within the session; it gave no verdict.
+
+The kit's stricter antenna deck ran on T17's GDS, which R8 rebuilt, and
+found the same ten gates over 200 as in T16, none over 220 (ECO run T17,
+section 6). The density rules were not run on the ECO's GDS; they are not
+met without metal fill, as in the earlier releases, and metal fill stays
+with the chip. The clock summary and boundary path tables of the
+integration notes were taken on run T16's build and not again on the ECO.
+The counter_clear run does not cut a ``PAD_WORDS`` alias read with an hclk
+reset, nor stop link_clk around an hclk reset during one (Design review
+record, section 7). The rebuild of releases 1.0 to 1.2 from their commits
+was not run again.

@@ -27,7 +27,7 @@ Each release is named by its commit. The repository holds no tags.
 | 1.0 | `72378a0` | first release, both levels signed off (run R4) |
 | 1.1 | `a02c322` | each of the top's 128 queue entries clocked through its own gate, in place of 2,688 hold muxes; fewer cells and less power, same function, ports and interface (run R6) |
 | 1.2 | `293fd4e` | the testbench and model only: a run at bin shift 3 through every queue entry, and a check in every run that no count meets a sweep write-back; one more mutant of the top caught, the design and its layout unchanged (run R7) |
-| 1.3 | `7df6ddf` | a read-and-clear alias of each of the 23 statistics counters, at its address plus 0x200, built as a functional ECO on the routed top of release 1.2; partition, ports, pins, outline, placement and clock tree unchanged (run R8) |
+| 1.3 | `379ceb0` | a read-and-clear alias of each of the 23 statistics counters, at its address plus 0x200, built as a functional ECO on the routed top of release 1.2; partition, ports, pins, outline, placement and clock tree unchanged (runs T17, R8 and R8a) |
 
 Release 1.0 stays buildable from its commit: check out `72378a0` into a
 fresh folder, link `build/` to an empty folder, and run `make signoff`, then
@@ -39,7 +39,7 @@ rebuild of release 1.0 was not run again for this release.
 
 ## Status of release 1.3
 
-Release 1.3 is built from commit `7df6ddf`. It gives each of the 23
+Release 1.3 is built from commit `379ceb0`. It gives each of the 23
 statistics counters a read-and-clear alias at its own address plus 0x200:
 a read of the alias returns the counter's value and restarts the counter
 from the step that it holds in that cycle, so that every counted event or
@@ -63,11 +63,24 @@ gave SIGNOFF PASS for `dtp_top_counter_clear` (31 checks) and passed every
 project check on the ECO netlists with its bad case (`eco checks: 15
 passed, 0 failed`). It added 902 cells and 18 antenna diodes, with no start
 cell moved, removed or resized, and the sign-off setup slack went from
-+0.260 ns to +0.249 ns, with hold at +0.075 ns. The release run R8, one
-`make signoff` of commit `7df6ddf` on a clean checkout with `build/` linked
-to an empty folder, had not finished when this was written, so release
-1.3 is not yet signed off by a release run, and the figures of this README
-for release 1.3 come from T17 on commit `7df6ddf`.
++0.260 ns to +0.249 ns, with hold at +0.075 ns.
+
+The release run R8, one `make signoff` of commit `7df6ddf` on a clean
+checkout with `build/` linked to an empty folder, rebuilt T17 byte for byte
+(and release 1.2's layout with it) and gave SIGNOFF PASS for `dtp_quad`
+(30 checks) and `dtp_top` (31 checks), but SIGNOFF FAIL for
+`dtp_top_counter_clear`: `make signoff` did not build the ECO's patched
+sources and resynthesized netlist, which that level's sign-off reads.
+Commit `379ceb0` makes the `signoff` target build them. R8a, the ECO's
+sign-off on a copy of R8's build after `make eco-synth` at `379ceb0`,
+which rebuilt no layout stage, had not finished when this was written. So no single clean `make
+signoff` has yet given SIGNOFF PASS at all three levels: that stays open
+(Release 1.3, section 5). R8's project checks had not finished either.
+`signoff run --release` on the three levels was running, and `make handoff` at `379ceb0`
+packed the set from the ECO with the interface equal to release 1.0's
+(2,447 rows). Release 1.3 is named by commit `379ceb0`, whose design,
+flow and bench files are those of `7df6ddf`, and its figures in this
+README come from T17, which R8 rebuilt.
 
 The ECO's own record is [runs/dtp_top_counter_clear.rst](runs/dtp_top_counter_clear.rst)
 (run T17, which R8 rebuilt), and the release's is
@@ -198,8 +211,11 @@ why no sweep reaches the sweep counter's limit (dtp_top 6, dtp_quad 99).
 The top's planned size is corrected to its synthesized count of 14,552
 cells (specification, section 9.9; review row R14).
 
-Open: three mutants of the top, the same three at the ECO level, and two
-of the partition survive at the normal draw, and four and three at the release bars, although the
+Open: no single clean `make signoff` has given SIGNOFF PASS at all three
+levels, since R8 failed the ECO level for a missing make prerequisite,
+mended after it (Release 1.3, section 5). Three mutants of the top, the
+same three at the ECO level, and two of the partition survive at the
+normal draw, and four and three at the release bars, although the
 `mutants` check passes its bars at both levels. None is
 reached by a legal stimulus at a block port in zero-delay simulation, and
 each is listed with its reason in
