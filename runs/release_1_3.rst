@@ -50,7 +50,7 @@ Level                  Verdict         Checks passed  Checks not passed
 =====================  ==============  =============  =====================================
 dtp_quad               SIGNOFF PASS    30             none
 dtp_top                SIGNOFF PASS    31             none
-dtp_top_counter_clear  SIGNOFF FAIL    not ended  see section 1
+dtp_top_counter_clear  SIGNOFF FAIL    not ended      see section 1
 =====================  ==============  =============  =====================================
 
 The ECO level failed because ``make signoff`` did not build the ECO's
