@@ -37,7 +37,7 @@ Counter clear edit                     17
 Counter clear repair and final stage   18
 Sign-off of the partition              8
 Sign-off of the top                    43
-Sign-off of the ECO                    running
+Sign-off of the ECO                    66
 Project checks and bad cases           running
 =====================================  ==========
 
@@ -50,7 +50,7 @@ Level                  Verdict         Checks passed  Checks not passed
 =====================  ==============  =============  =====================================
 dtp_quad               SIGNOFF PASS    30             none
 dtp_top                SIGNOFF PASS    31             none
-dtp_top_counter_clear  SIGNOFF FAIL    not ended      see section 1
+dtp_top_counter_clear  SIGNOFF FAIL    18             14, see below
 =====================  ==============  =============  =====================================
 
 The ECO level failed because ``make signoff`` did not build the ECO's
@@ -66,9 +66,16 @@ in a clean build. The sign-off printed, for example::
     FAIL  design       2 of 4 items passed, 0 s
             fail files: 25 named files do not exist: build/dtp_top_counter_clear/src/rtl/dtp_pkg.sv, ...
 
-Every check that reads only the layout passed, among them slack, corners,
-electrical, parasitics, crossings, structure, placement, grid and
-antenna. Commit 379ceb0 makes the ``signoff`` target depend on
+Its last line was::
+
+    SIGNOFF FAIL dtp_top_counter_clear (not signed off): 18 passed; failed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, macros, power, ir, levels, goals, record; not applicable: rebuilt, faults
+
+Each of the 14 failed or stopped for want of those files: ``goals`` and
+``record`` only because the bench's and the synthesis's figures were not
+measured. Every check that reads only the layout passed: lock, placement,
+structure, grid, antenna, parasitics, electrical, corners, slack,
+crossings, frozen, exceptions, clocks, constrained, sdc, routing, lvs and
+drc, with the figures of T17 (setup +0.249 ns, hold +0.075 ns). Commit 379ceb0 makes the ``signoff`` target depend on
 ``eco-synth``, which builds both. The project's checks of R8 gave::
 
     (not ended when this was written)
@@ -106,7 +113,18 @@ signoff/dtp_top_counter_clear.toml`` then gave::
 top, and on R8a's for the ECO, each with its own output folder, and
 gave::
 
-    (not ended when this was written)
+    SIGNOFF PASS dtp_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dtp_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS dtp_top_counter_clear: 32 passed; not applicable: rebuilt, faults
+
+The three ran side by side with R8 and R8a. At the release bars only the
+design's own bench counts, and a mutant set aside counts as a survivor.
+The partition caught 29 of 30 and 18 of 20, the top 28 of 30 and 18 of 20,
+and the ECO 28 of 30 and 19 of 20, against bars of 26 and 14. The
+partition's and the top's survivors are those of release 1.2 (Surviving
+mutants of releases 1.0 to 1.3, section 5). The ECO's are its mutants 7
+and 14 and control mutant 99 of the normal draw (same section, 6), with
+control mutant 110 set aside and redrawn.
 
 ``make handoff`` in R8a's clone brought the partition and the ECO up to
 date, which rebuilt nothing, and packed the set in 2 min 21 s: 19 files,

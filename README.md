@@ -76,7 +76,7 @@ sign-off on a copy of R8's build after `make eco-synth` at `379ceb0`,
 which rebuilt no layout stage, had not finished when this was written. So no single clean `make
 signoff` has yet given SIGNOFF PASS at all three levels: that stays open
 (Release 1.3, section 5). R8's project checks had not finished either.
-`signoff run --release` on the three levels was running, and `make handoff` at `379ceb0`
+`signoff run --release` passed at all three levels (R8's build for the partition and the top, R8a's for the ECO), and `make handoff` at `379ceb0`
 packed the set from the ECO with the interface equal to release 1.0's
 (2,447 rows). Release 1.3 is named by commit `379ceb0`, whose design,
 flow and bench files are those of `7df6ddf`, and its figures in this
@@ -117,12 +117,20 @@ counts as an extra bench. At the release bars of `signoff run --release`
 only the design's own bench counts, and a mutant that sign-off set aside as
 changing only an SRAM's pins or unused reads counts as a survivor.
 
-| Level and draw | Bars | Release 1.1 (R6) | Release 1.2 (R7) |
-|---|---|---|---|
-| dtp_quad, normal | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
-| dtp_quad, release bars | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| dtp_top, normal | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| dtp_top, release bars | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Level and draw | Bars | Release 1.1 (R6) | Release 1.2 (R7) | Release 1.3 (R8, ECO in T17 and R8a) |
+|---|---|---|---|---|
+| dtp_quad, normal | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| dtp_quad, release bars | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| dtp_top, normal | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 |
+| dtp_top, release bars | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| dtp_top_counter_clear, normal | 26 of 30, 14 of 20 | - | - | 28 of 30, 19 of 20 |
+| dtp_top_counter_clear, release bars | 26 of 30, 14 of 20 | - | - | 28 of 30, 19 of 20 |
+
+In R8 the top's normal draw counted control mutant 110 (the bank's read
+enable stuck at 1) as a survivor, where R7 had set it aside and redrawn
+it, so the top shows 18 of 20 there; the cause was not traced. The ECO
+level's normal figures come from T17's sign-off run, and its release bars
+from R8a's build.
 
 The new run fine_bins catches dtp_top 0, bit 3 of a queue entry's time.
 The other six survivors stay listed, each with the reason from the
