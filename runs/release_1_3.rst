@@ -104,7 +104,15 @@ eco-synth`` there patched the sources and resynthesized the ECO in 29 s,
 and rebuilt no layout stage. ``signoff run
 signoff/dtp_top_counter_clear.toml`` then gave::
 
-    (not ended when this was written)
+    SIGNOFF PASS dtp_top_counter_clear: 32 passed; not applicable: rebuilt, faults
+
+Its record check passed against T17's row of ``runs/signoff.csv``, and
+every figure that it printed equals T17's: setup +0.249 ns, hold
++0.075 ns, 15,256 synthesized cells, 554,058 um2 of cells, 2,216,916 um of
+wire and 115.28 mW. The ``[frozen]`` figures are those of T17: 902 cells
+added, none removed, resized or moved, and 2,278 nets rerouted. The
+mutants caught were 28 of 30 and 19 of 20, with the survivors of T17.
+The run took 67 minutes beside the release runs and R8's checks.
 
 4. Release sign-off and hand-off
 ================================

@@ -73,7 +73,7 @@ checkout with `build/` linked to an empty folder, rebuilt T17 byte for byte
 sources and resynthesized netlist, which that level's sign-off reads.
 Commit `379ceb0` makes the `signoff` target build them. R8a, the ECO's
 sign-off on a copy of R8's build after `make eco-synth` at `379ceb0`,
-which rebuilt no layout stage, had not finished when this was written. So no single clean `make
+which rebuilt no layout stage, gave SIGNOFF PASS (32 checks, its record check against T17's row included). So no single clean `make
 signoff` has yet given SIGNOFF PASS at all three levels: that stays open
 (Release 1.3, section 5). R8's project checks had not finished either.
 `signoff run --release` passed at all three levels (R8's build for the partition and the top, R8a's for the ECO), and `make handoff` at `379ceb0`
