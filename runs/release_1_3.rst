@@ -112,7 +112,7 @@ every figure that it printed equals T17's: setup +0.249 ns, hold
 wire and 115.28 mW. The ``[frozen]`` figures are those of T17: 902 cells
 added, none removed, resized or moved, and 2,278 nets rerouted. The
 mutants caught were 28 of 30 and 19 of 20, with the survivors of T17.
-The run took 67 minutes beside the release runs and R8's checks.
+The run took 71 minutes beside the release runs and R8's checks.
 
 4. Release sign-off and hand-off
 ================================

@@ -208,9 +208,10 @@ handoff`) with its interface held to release 1.0's, and releases 1.0,
 (specification, section 14; interface, sections 3.2 and 4; integration
 notes, section 4), reviewed (Design review record, section 7, rows C0 to
 C10 and E1 to E5), built as a scripted ECO on the routed top and signed
-off as the level `dtp_top_counter_clear`, with every project check run on
-the ECO netlists and the release 1.2 bench passing on the patched RTL and
-on the ECO netlists. Release 1.1's own targets are met: 2,812 fewer synthesized top
+off as the level `dtp_top_counter_clear` (T17, and R8a on R8's build, with
+the release bars), with every project check run on T17's netlists, which
+R8 rebuilt byte for byte, and the release 1.2 bench passing on the
+patched RTL and on the ECO netlists. Release 1.1's own targets are met: 2,812 fewer synthesized top
 cells, 3,484 fewer after routing, and 12.1 mW less power on the workload.
 Release 1.2 gives each survivor of release 1.1 a test or a reason: the
 fine_bins run catches dtp_top 0, every run checks the margin that keeps an
