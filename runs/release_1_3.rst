@@ -38,10 +38,12 @@ Counter clear repair and final stage   18
 Sign-off of the partition              8
 Sign-off of the top                    43
 Sign-off of the ECO                    66
-Project checks and bad cases           running
+Release checks and bad cases           43
 =====================================  ==========
 
-The run had not ended when this was written.
+The ECO's checks began at 19:51 and had not ended when this record was
+written at 19:55, so the run's wall time and last line were not taken,
+and the run was left to the end of the session, which stops it.
 
 The verdicts of the run are given in the following table.
 
@@ -76,9 +78,41 @@ measured. Every check that reads only the layout passed: lock, placement,
 structure, grid, antenna, parasitics, electrical, corners, slack,
 crossings, frozen, exceptions, clocks, constrained, sdc, routing, lvs and
 drc, with the figures of T17 (setup +0.249 ns, hold +0.075 ns). Commit 379ceb0 makes the ``signoff`` target depend on
-``eco-synth``, which builds both. The project's checks of R8 gave::
+``eco-synth``, which builds both. The project's checks on the release
+gave the following lines, each check with its bad case caught, with the
+figures of R7::
 
-    (not ended when this was written)
+    PASS flat parasitics slow, typ, fast: every driver with loads annotated in full
+    missing partition side caught
+    PASS flat timing func slow: setup +0.482 ns, hold +0.129 ns, recovery +3.286 ns, removal +0.804 ns
+    PASS flat timing shift fast: setup +25.648 ns, hold +0.042 ns, recovery +26.544 ns, removal +0.116 ns
+    late SRAM read caught
+    PASS clock insertion slow: 3.017 ns latest of 10378 core_clk sinks, at most 5.1 ns
+    PASS clock skew slow: 0.373 ns block-wide, at most 0.8 ns
+    PASS entry clocks slow: +0.077 ns, 2688 entry flops at 2.946 ns (2.886 to 3.017 ns) against 1922 other top flops at 2.869 ns, within 0.1 ns
+    slow quadrant gate caught
+    late entry branch caught
+    PASS utilization: 52.2% (157735 um2 of cells over 302403 um2 of core less 4 SRAMs and halos, 52 +- 2% wanted)
+    oversized core caught
+    PASS four-state: 0 of 16087 control output samples unknown from reset on (439 window cycles, 2345 stream words)
+    unknown outputs caught
+    PASS scan shift: 16 chains, 10765 flops, 256 pattern bits each
+    held scan enable caught
+    PASS stops on netlists: 41174 core cycles, core_reset 20125, hclk_reset 51743, link_reset 14533, every stream word as the model gives it
+    partition without sweeps caught
+    PASS queue gates: 128 gates, 2688 entry flops, no hold mux
+    missing gate and hold mux caught
+
+The other corners of flat timing and clock insertion passed too, with
+R7's figures. On the ECO, flat parasitics passed at all three corners and
+flat timing had passed func slow (setup +0.397 ns, hold +0.131 ns) and
+func typical, T17's figures, when this record was written; the rest of
+the ECO's checks had not run. They were run on T17's netlists and
+parasitics, which R8 rebuilt byte for byte, and all 15 passed there
+(``eco checks: 15 passed, 0 failed``; ECO run record, section 4, and the
+targets table of the README). By a reading of the Makefile, R8's ECO
+four-state check would have failed for the same missing sources, since it
+reads the patched RTL and no step before it builds that.
 
 2. Layouts rebuilt
 ==================
@@ -160,7 +194,8 @@ build after the fix. Run R9, a ``make signoff`` of commit 379ceb0 on a
 fresh clone and an empty build folder, started at 17:00 at a low priority
 beside R8. It had rebuilt the partition and the top, byte for byte as R8,
 and was in the counter clear edit when it was stopped at 18:29, since its
-checks could not end within the session; it gave no verdict.
+checks could not end within the session; it gave no verdict. R8's own checks
+on the ECO had not ended when the session closed (section 1).
 
 The kit's stricter antenna deck ran on T17's GDS, which R8 rebuilt, and
 found the same ten gates over 200 as in T16, none over 220 (ECO run T17,

@@ -29,7 +29,7 @@ R5    421246c  Q10, T11          53 min      SIGNOFF PASS, 30    SIGNOFF PASS, 3
 R6    a02c322  Q10, T16          1 h 36 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R6a   fa93db7  Q10, T16          not taken   SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R7    293fd4e  Q10, T16          1 h 39 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
-R8    7df6ddf  Q10, T16, T17     running     SIGNOFF PASS, 30    SIGNOFF PASS, 31
+R8    7df6ddf  Q10, T16, T17     not taken   SIGNOFF PASS, 30    SIGNOFF PASS, 31
 R9    379ceb0  Q10, T16          stopped     no verdict          no verdict
 ====  =======  ================  ==========  ==================  ==================
 
@@ -51,7 +51,9 @@ R8 and R9 also build and sign off the counter clear ECO of release 1.3,
 ``dtp_top_counter_clear``, on T16's routed database. In R8 that third
 level failed, because ``make signoff`` did not build the ECO's patched
 sources and resynthesized netlist, which commit 379ceb0 mends; the ECO
-then passed on R8's build in R8a (Release 1.3, sections 1 and 3). R9 ran
+then passed on R8's build in R8a (Release 1.3, sections 1 and 3). R8's
+checks on the release all passed, and its checks on the ECO had not ended
+when the session closed, so its wall time was not taken. R9 ran
 commit 379ceb0 at a low priority beside R8, rebuilt Q10 and T16 byte for
 byte, and was stopped in the counter clear edit before any sign-off,
 since it could not end within the session.

@@ -75,7 +75,7 @@ Commit `379ceb0` makes the `signoff` target build them. R8a, the ECO's
 sign-off on a copy of R8's build after `make eco-synth` at `379ceb0`,
 which rebuilt no layout stage, gave SIGNOFF PASS (32 checks, its record check against T17's row included). So no single clean `make
 signoff` has yet given SIGNOFF PASS at all three levels: that stays open
-(Release 1.3, section 5). R8's project checks had not finished either.
+(Release 1.3, section 5). R8's project checks on the release all passed, each with its bad case caught; its checks on the ECO had not ended when the session closed, and they passed in full on T17's netlists, which R8 rebuilt byte for byte.
 `signoff run --release` passed at all three levels (R8's build for the partition and the top, R8a's for the ECO), and `make handoff` at `379ceb0`
 packed the set from the ECO with the interface equal to release 1.0's
 (2,447 rows). Release 1.3 is named by commit `379ceb0`, whose design,
@@ -178,8 +178,8 @@ project check is named.
 | Placed cells of both levels | about 64,000 | 58,937 | 55,453 | 56,373 | Q10, T16 and T17 |
 | Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | Q10 |
 | Top cells | about 12,000, planned size corrected to 14,552 | 17,364 synthesized | 14,552 synthesized | 15,256 synthesized | T16 and T17 |
-| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | equal, 2,447 rows (T17) | R6, R7 and R8, handoff-interface |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | PASS at all three levels | Q10, T16 and T17, release runs R6, R7 and R8 |
+| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | equal, 2,447 rows (R8a, commit 379ceb0) | R6, R7 and R8, handoff-interface |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | partition and top PASS in R8; ECO PASS in T17 and R8a, FAIL in R8 (missing make prerequisite) | Q10, T16 and T17, release runs R6, R7, R8 and R8a |
 
 Power is taken at the typical corner on the workload run's activity, with
 each partition counted at the 20.0 mW of its own run. The top's own logic
