@@ -327,9 +327,9 @@ E5    STATUS could not tell when the counters were    minor     With read-and-cl
 ====  ==============================================  ========  ===========================================  =====================  ========
 
 Every result is from run T17, its sign-off run and the project's checks
-on its netlists. The release run R8 rebuilt T17 byte for byte, and the
-ECO's sign-off passed again on R8's build, in run R8a (Release 1.3,
-sections 1 to 3).
+on its netlists. The release run R10 rebuilt T17 byte for byte, and its
+sign-off and its checks on the ECO passed again (Release 1.3, sections 1
+to 3).
 C10 and E5 need no test. The races behind C0 and C1 cannot be shown by the
 zero-delay simulation of the testbench, so the runs named for those rows
 show only that the function around them is right. The races are closed by

@@ -1239,7 +1239,7 @@ Hold, func                         +0.075 ns   +0.05 ns or more       0 ns     +
 =================================  ==========  =====================  =======  ===========
 
 The release 1.3 column comes from run T17 and its sign-off run, which the
-release run R8 rebuilt. The cells after routing are the 901 of the edit,
+release run R10 rebuilt. The cells after routing are the 901 of the edit,
 one hold buffer of the repair stage and 18 antenna diodes; sign-off's
 ``[frozen]`` check counts 902 added, with no antenna diode, and none moved,
 removed or resized. Setup and hold are sign-off's worst, hold over all

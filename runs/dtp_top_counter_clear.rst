@@ -16,8 +16,8 @@ which make rebuilds from the frozen flow scripts of release 1.2 on the
 partition of run Q10. Run T17 is that ECO, built by ``make eco-final`` in a
 build folder that make had filled from an empty one with ``make
 top-final``, at the thread counts of the Makefile (8 for the edit and the
-repair stage, 4 for the rest). The release run R8 rebuilt it from a clean
-checkout (Release 1.3, section 2).
+repair stage, 4 for the rest). The release runs R8 and R10 rebuilt it
+from a clean checkout (Release 1.3, section 2).
 
 The T16 database that T17 started from was rebuilt in the same session.
 Its routed picture, drawn by ``flow/image.tcl``, is byte-identical to
@@ -149,8 +149,11 @@ to ``count[16]`` of ``EVENTS3``, whose new ``sg13g2_nor2b`` at the D pin
 adds 0.217 ns. The counters' paths stay the top's worst at the slow corner,
 with +0.249 ns at sign-off against the ECO margin of 0.05 ns.
 
-6. Stricter antenna deck
-========================
+6. Kit's decks on T17's GDS
+===========================
+
+6.1 Stricter antenna deck
+-------------------------
 
 ``make antenna-strict`` with ``DECK_LEVELS=dtp_top`` and the ECO's GDS
 (``DECK_GDS_dtp_top=build/dtp_top_counter_clear/dtp_top.gds``,
@@ -161,5 +164,40 @@ with +0.249 ns at sign-off against the ECO margin of 0.05 ns.
 The ten gates are those of T16 in release 1.1's run R6 (Release 1.1,
 section 5): six inside the partitions, up to 214.9, and four outside them,
 two at 202.1 and two at 200.5. The ECO's nets and its 18 diodes added none.
-The density rules were not run on T17's GDS.
+
+6.2 Density
+-----------
+
+``make density`` with the same settings and 3 threads ran the kit's
+density rules on T17's GDS (1,724 s) and, for the comparison, on T16's GDS
+in the same build folder (``DECK_LEVELS=dtp_top``, ``CHECKS=build/checks``,
+1,872 s). Both end as release 1.1's run R6 did::
+
+    FAIL density dtp_top as handed off: 13 rules miss: AFil.g 33.35% (min 35.00%, 1.65 points short); ...
+
+The figures are given in the following table. The ECO moves no density by
+more than 0.08 point. The maximum densities, the gate poly density and the
+Activ window rules are met, as on T16, and the same number of 800 um
+windows miss on each metal. The misses are those of metal fill, which the
+block leaves to the chip (Kit's stricter antenna deck and density rules,
+section 2).
+
+==========  =======  ==========  ==========
+Rule        Limit    T16         T17
+==========  =======  ==========  ==========
+AFil.g      >= 35%   33.33%      33.35%
+GFil.g      >= 15%   20.52%      20.49%
+M1.j        >= 35%   27.67%      27.71%
+M2.j        >= 35%   22.16%      22.17%
+M3.j        >= 35%   25.84%      25.89%
+M4.j        >= 35%   23.53%      23.61%
+M5.j        >= 35%   10.58%      10.61%
+TM1.c       >= 25%   11.38%      11.38%
+TM2.c       >= 25%   19.18%      19.18%
+M1Fil.h     >= 25%   4 windows   4 windows
+M2Fil.h     >= 25%   20 windows  20 windows
+M3Fil.h     >= 25%   18 windows  18 windows
+M4Fil.h     >= 25%   19 windows  19 windows
+M5Fil.h     >= 25%   30 windows  30 windows
+==========  =======  ==========  ==========
 

@@ -177,9 +177,10 @@ or that needed a check.
 The counts of both levels before and after are given in the following
 table. The normal draw is that of ``make signoff``, where the partition's
 own bench counts as an extra bench. At the release bars of
-``signoff run --release`` only the design's own bench counts, and a mutant
-that sign-off set aside as changing only an SRAM's pins or unused reads
-counts as a survivor.
+``signoff run --release`` only the design's own bench counts. A mutant
+that sign-off sets aside as changing only an SRAM's pins or unused reads is
+redrawn; in R6's and R7's release runs the top's mutant 110 was not set
+aside and counted as a survivor (section 7).
 
 ========  ========================  ==============  ==============
 Level     Figure                    Release 1.1     Release 1.2
@@ -246,11 +247,11 @@ never reset (rtl/dtp_tracker.sv:40)              synchronizer edges and two pipe
                                                  core_clk edge, which needs test mode with its
                                                  reset bypass, could show it. That is outside the
                                                  two modes that the specification defines.
-dtp_top 110: the bank's read enable stuck at 1   Listed, at the release bars only, where a mutant
-(rtl/dtp_bank.sv:56)                             set aside counts. It adds SRAM reads whose data
-                                                 no output uses: an idle read is never selected,
-                                                 and a read that meets a write of its word is
-                                                 replaced by a forwarding register.
+dtp_top 110: the bank's read enable stuck at 1   Listed, for the runs in which sign-off does not
+(rtl/dtp_bank.sv:56)                             set it aside (section 7). It adds SRAM reads
+                                                 whose data no output uses: an idle read is never
+                                                 selected, and a read that meets a write of its
+                                                 word is replaced by a forwarding register.
 dtp_quad 13: ``u_ctrl.last_init`` inverted       Listed, at the release bars only. The partition
 (rtl/dtp_quad_ctrl.sv:102)                       bench catches it, but sign-off counts only the
                                                  design's own bench at a release. At the top
@@ -317,6 +318,42 @@ keeps its reason from section 5:
   (rtl/dtp_tracker.sv:40), dtp_top 99 of release 1.2.
 
 Mutant 110 (control), the bank's read enable stuck at 1, was set aside by
-rule and redrawn, as in release 1.2. The release bars of the ECO level are
-given in Release 1.3, section 3.
+rule and redrawn in T17's run, as in R7's normal draw of release 1.2
+(section 7). The release bars of the ECO level are given in Release 1.3,
+section 3.
 
+
+7. Control mutant 110 across runs
+=================================
+
+Control mutant 110 of the top and of the ECO level is the same change,
+``'event_valid && !collide'`` stuck at 1 in the read enable of
+``u_quad3.u_bank0.u_sram_high`` (rtl/dtp_bank.sv:56, which the ECO does
+not patch). It adds SRAM reads whose data no output uses. Sign-off sets
+such a mutant aside, without proof, and draws another in its place, as
+changing only a RAM's idle pins or unused reads. Its notes on the
+``mutants`` check add that on a large design this analysis may not
+finish, and the mutant then stays a survivor. The verdicts that each
+run's ``mutants.csv`` gives are given in the following table.
+
+=====================  =================  =====================  =====================
+Level                  Run                Normal draw            Release bars
+=====================  =================  =====================  =====================
+dtp_top                R6                 set aside, 19 of 20    survivor, 18 of 20
+dtp_top                R7                 set aside, 19 of 20    survivor, 18 of 20
+dtp_top                R8                 survivor, 18 of 20     survivor, 18 of 20
+dtp_top                R10                survivor, 18 of 20     survivor, 18 of 20
+dtp_top_counter_clear  T17                set aside, 19 of 20    not run
+dtp_top_counter_clear  R8a                set aside, 19 of 20    set aside, 19 of 20
+dtp_top_counter_clear  R10                set aside, 19 of 20    set aside, 19 of 20
+=====================  =================  =====================  =====================
+
+The records of releases 1.1 and 1.2 read the difference between the two
+draws of R6 and R7 as a rule, that a mutant set aside counts as a
+survivor at the release bars. R8a's release run on the ECO sets it aside,
+so that reading does not hold, and it is withdrawn here. The reports do
+not say whether the analysis stopped unfinished in the runs that count
+the mutant as a survivor, and the change between R7 and R8 at the top,
+on byte-identical RTL, bench and layout, was not traced further. R10's
+normal draw of the top ran with only the partition's release run beside
+it. Either way the bars pass, and the mutant's reason stands (section 5).

@@ -17,21 +17,22 @@ included, runs ``signoff`` on the partition and then on the top, and then
 the project's own checks, each followed by the bad case that it must catch.
 The runs are given in the following table.
 
-====  =======  ================  ==========  ==================  ==================
-Run   Commit   Levels            Wall time   dtp_quad            dtp_top
-====  =======  ================  ==========  ==================  ==================
-R1    13ec8eb  Q10, T9           2 h 10 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
-R2    53efcd6  Q10, T10          2 h 8 min   SIGNOFF PASS, 30    SIGNOFF FAIL,
-                                                                 electrical
-R3    969850b  Q10, T11          1 h 21 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
-R4    72378a0  Q10, T11          2 h 5 min   SIGNOFF PASS, 30    SIGNOFF PASS, 31
-R5    421246c  Q10, T11          53 min      SIGNOFF PASS, 30    SIGNOFF PASS, 31
-R6    a02c322  Q10, T16          1 h 36 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
-R6a   fa93db7  Q10, T16          not taken   SIGNOFF PASS, 30    SIGNOFF PASS, 31
-R7    293fd4e  Q10, T16          1 h 39 min  SIGNOFF PASS, 30    SIGNOFF PASS, 31
-R8    7df6ddf  Q10, T16, T17     not taken   SIGNOFF PASS, 30    SIGNOFF PASS, 31
-R9    379ceb0  Q10, T16          stopped     no verdict          no verdict
-====  =======  ================  ==========  ==================  ==================
+====  =======  ================  ==========  ================  ================  =====================
+Run   Commit   Levels            Wall time   dtp_quad          dtp_top           dtp_top_counter_clear
+====  =======  ================  ==========  ================  ================  =====================
+R1    13ec8eb  Q10, T9           2 h 10 min  SIGNOFF PASS, 30  SIGNOFF PASS, 31  -
+R2    53efcd6  Q10, T10          2 h 8 min   SIGNOFF PASS, 30  SIGNOFF FAIL,     -
+                                                               electrical
+R3    969850b  Q10, T11          1 h 21 min  SIGNOFF PASS, 30  SIGNOFF PASS, 31  -
+R4    72378a0  Q10, T11          2 h 5 min   SIGNOFF PASS, 30  SIGNOFF PASS, 31  -
+R5    421246c  Q10, T11          53 min      SIGNOFF PASS, 30  SIGNOFF PASS, 31  -
+R6    a02c322  Q10, T16          1 h 36 min  SIGNOFF PASS, 30  SIGNOFF PASS, 31  -
+R6a   fa93db7  Q10, T16          not taken   SIGNOFF PASS, 30  SIGNOFF PASS, 31  -
+R7    293fd4e  Q10, T16          1 h 39 min  SIGNOFF PASS, 30  SIGNOFF PASS, 31  -
+R8    7df6ddf  Q10, T16, T17     not taken   SIGNOFF PASS, 30  SIGNOFF PASS, 31  SIGNOFF FAIL, 18
+R9    379ceb0  Q10, T16          stopped     no verdict        no verdict        no verdict
+R10   29675d9  Q10, T16, T17     4 h 47 min  SIGNOFF PASS, 30  SIGNOFF PASS, 31  SIGNOFF PASS, 32
+====  =======  ================  ==========  ================  ================  =====================
 
 R6 is the release run of release 1.1, with 8 threads for the top's detailed
 routing and ECO stage as well (Release 1.1, section 1).
@@ -51,12 +52,22 @@ R8 and R9 also build and sign off the counter clear ECO of release 1.3,
 ``dtp_top_counter_clear``, on T16's routed database. In R8 that third
 level failed, because ``make signoff`` did not build the ECO's patched
 sources and resynthesized netlist, which commit 379ceb0 mends; the ECO
-then passed on R8's build in R8a (Release 1.3, sections 1 and 3). R8's
+then passed on R8's build in R8a (Release 1.3, sections 4.1 and 4.2). R8's
 checks on the release all passed, and its checks on the ECO had not ended
 when the session closed, so its wall time was not taken. R9 ran
 commit 379ceb0 at a low priority beside R8, rebuilt Q10 and T16 byte for
 byte, and was stopped in the counter clear edit before any sign-off,
 since it could not end within the session.
+
+R10 is the release run of release 1.3 (Release 1.3, section 1). It ran
+commit 29675d9, whose design, bench, flow and sign-off files are those of
+379ceb0 (the later commits change records and documents only), on a fresh
+clone with an empty build folder. The kit's density rules ran beside its
+first stages, and the release sign-off runs and ``make handoff`` of that
+record's section 3 beside its later part, each once its level's sign-off
+in R10 had passed; nothing else ran. It is the first run in which one
+``make signoff`` gave SIGNOFF PASS at all three levels and every project
+check passed (``signoff: 35 passed, 0 failed``).
 
 R3 started from a copy of R2's build (``dtp_quad/`` and ``dtp_top/``), so
 make ran again only what the changed ECO script feeds: the ECO stage of

@@ -27,7 +27,7 @@ Each release is named by its commit. The repository holds no tags.
 | 1.0 | `72378a0` | first release, both levels signed off (run R4) |
 | 1.1 | `a02c322` | each of the top's 128 queue entries clocked through its own gate, in place of 2,688 hold muxes; fewer cells and less power, same function, ports and interface (run R6) |
 | 1.2 | `293fd4e` | the testbench and model only: a run at bin shift 3 through every queue entry, and a check in every run that no count meets a sweep write-back; one more mutant of the top caught, the design and its layout unchanged (run R7) |
-| 1.3 | `379ceb0` | a read-and-clear alias of each of the 23 statistics counters, at its address plus 0x200, built as a functional ECO on the routed top of release 1.2; partition, ports, pins, outline, placement and clock tree unchanged (runs T17, R8 and R8a) |
+| 1.3 | `29675d9` | a read-and-clear alias of each of the 23 statistics counters, at its address plus 0x200, built as a functional ECO on the routed top of release 1.2; partition, ports, pins, outline, placement and clock tree unchanged (runs T17 and R10) |
 
 Release 1.0 stays buildable from its commit: check out `72378a0` into a
 fresh folder, link `build/` to an empty folder, and run `make signoff`, then
@@ -39,7 +39,7 @@ rebuild of release 1.0 was not run again for this release.
 
 ## Status of release 1.3
 
-Release 1.3 is built from commit `379ceb0`. It gives each of the 23
+Release 1.3 is built from commit `29675d9`. It gives each of the 23
 statistics counters a read-and-clear alias at its own address plus 0x200:
 a read of the alias returns the counter's value and restarts the counter
 from the step that it holds in that cycle, so that every counted event or
@@ -65,25 +65,23 @@ passed, 0 failed`). It added 902 cells and 18 antenna diodes, with no start
 cell moved, removed or resized, and the sign-off setup slack went from
 +0.260 ns to +0.249 ns, with hold at +0.075 ns.
 
-The release run R8, one `make signoff` of commit `7df6ddf` on a clean
-checkout with `build/` linked to an empty folder, rebuilt T17 byte for byte
-(and release 1.2's layout with it) and gave SIGNOFF PASS for `dtp_quad`
-(30 checks) and `dtp_top` (31 checks), but SIGNOFF FAIL for
-`dtp_top_counter_clear`: `make signoff` did not build the ECO's patched
-sources and resynthesized netlist, which that level's sign-off reads.
-Commit `379ceb0` makes the `signoff` target build them. R8a, the ECO's
-sign-off on a copy of R8's build after `make eco-synth` at `379ceb0`,
-which rebuilt no layout stage, gave SIGNOFF PASS (32 checks, its record check against T17's row included). So no single clean `make
-signoff` has yet given SIGNOFF PASS at all three levels: that stays open
-(Release 1.3, section 5). R8's project checks on the release all passed, each with its bad case caught; its checks on the ECO had not ended when the session closed, and they passed in full on T17's netlists, which R8 rebuilt byte for byte.
-`signoff run --release` passed at all three levels (R8's build for the partition and the top, R8a's for the ECO), and `make handoff` at `379ceb0`
-packed the set from the ECO with the interface equal to release 1.0's
-(2,447 rows). Release 1.3 is named by commit `379ceb0`, whose design,
-flow and bench files are those of `7df6ddf`, and its figures in this
-README come from T17, which R8 rebuilt.
+The release run R10, one `make signoff` of commit `29675d9` on a clean
+checkout with `build/` linked to an empty folder, rebuilt both levels and
+the ECO from synthesis to GDS, byte for byte as T17, and gave SIGNOFF PASS
+for `dtp_quad` (30 checks), `dtp_top` (31 checks) and
+`dtp_top_counter_clear` (32 checks, its record check against T17's row
+included). Every project check on the release and on the ECO passed, and
+each bad case was caught (`signoff: 35 passed, 0 failed`, in 4 h 47 min).
+`signoff run --release` passed at all three levels on R10's build, and
+`make handoff` packed the set from the ECO with the interface equal to
+release 1.0's (2,447 rows). The design, bench, flow and sign-off files of
+`29675d9` are those of `379ceb0`, which mended a missing make prerequisite
+that had failed the ECO level of the earlier release run R8 (Release 1.3,
+section 4). The figures of release 1.3 in this README come from T17, which
+R10 rebuilt.
 
 The ECO's own record is [runs/dtp_top_counter_clear.rst](runs/dtp_top_counter_clear.rst)
-(run T17, which R8 rebuilt), and the release's is
+(run T17, which R8 and R10 rebuilt), and the release's is
 [runs/release_1_3.rst](runs/release_1_3.rst).
 
 ## Status of release 1.2
@@ -114,10 +112,12 @@ scripts and constraints they leave as they are.
 The mutants that the testbench catches are given in the following table.
 The normal draw is that of `make signoff`, where the partition's own bench
 counts as an extra bench. At the release bars of `signoff run --release`
-only the design's own bench counts, and a mutant that sign-off set aside as
-changing only an SRAM's pins or unused reads counts as a survivor.
+only the design's own bench counts. A mutant that sign-off sets aside as
+changing only an SRAM's pins or unused reads is redrawn, but the top's
+control mutant 110 was set aside in some runs and not in others
+(Surviving mutants of releases 1.0 to 1.3, section 7).
 
-| Level and draw | Bars | Release 1.1 (R6) | Release 1.2 (R7) | Release 1.3 (R8, ECO in T17 and R8a) |
+| Level and draw | Bars | Release 1.1 (R6) | Release 1.2 (R7) | Release 1.3 (R10) |
 |---|---|---|---|---|
 | dtp_quad, normal | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 | dtp_quad, release bars | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
@@ -126,11 +126,13 @@ changing only an SRAM's pins or unused reads counts as a survivor.
 | dtp_top_counter_clear, normal | 26 of 30, 14 of 20 | - | - | 28 of 30, 19 of 20 |
 | dtp_top_counter_clear, release bars | 26 of 30, 14 of 20 | - | - | 28 of 30, 19 of 20 |
 
-In R8 the top's normal draw counted control mutant 110 (the bank's read
-enable stuck at 1) as a survivor, where R7 had set it aside and redrawn
-it, so the top shows 18 of 20 there; the cause was not traced. The ECO
-level's normal figures come from T17's sign-off run, and its release bars
-from R8a's build.
+In R8 and R10 the top's normal draw counted control mutant 110 (the
+bank's read enable stuck at 1) as a survivor, where R6 and R7 had set it
+aside and redrawn it, so the top shows 18 of 20 there. R7, R8 and R10 ran
+byte-identical RTL, bench and layout, and the cause was not traced
+further; sign-off's notes say that its analysis for setting such a
+mutant aside may not finish on a large design. The ECO level set it
+aside in T17, R8a and R10.
 
 The new run fine_bins catches dtp_top 0, bit 3 of a queue entry's time.
 The other six survivors stay listed, each with the reason from the
@@ -147,11 +149,11 @@ partition Q10, top T11). Release 1.2's run R7 rebuilt R6's layout byte for
 byte and gave the same figures, so the release 1.1 column also stands for
 release 1.2. The release 1.3 column comes from the ECO run T17 on T16's
 database, with its sign-off run and the project's checks on the ECO
-netlists, and the release run R8 rebuilt it (Release 1.3, section 2).
+netlists, and the release runs R8 and R10 rebuilt it (Release 1.3, section 2).
 Slack and clock figures are sign-off's, on extracted parasitics, unless a
 project check is named.
 
-| Target | Specification | Release 1.0 (R4) | Release 1.1 (R6) | Release 1.3 (T17, R8) | Run |
+| Target | Specification | Release 1.0 (R4) | Release 1.1 (R6) | Release 1.3 (T17, R10) | Run |
 |---|---|---|---|---|---|
 | Throughput | 4.0 events per cycle sustained | 4.0 | 4.0 | 4.0 | bench workload, both levels |
 | Sweep of a quadrant | at most 1,100 cycles | 1,073 | 1,073 | 1,073 | bench workload |
@@ -167,7 +169,7 @@ project check is named.
 | Partition utilization | 52% | 52.2% | 52.2% | 52.2% | Q10, quad-utilization |
 | Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T16 and T17 |
 | DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | Q10, T16 and T17 |
-| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220 | worst 214.9, no gate over 220, the same 10 gates over 200 as T16 | Q10, T16 and T17, antenna-strict |
+| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220, 6 over 200 | worst 214.9, no gate over 220, 10 over 200 | worst 214.9, no gate over 220, the same 10 gates over 200 as T16 | R4, R6 and T17, antenna-strict |
 | Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches | 41,174 cycles, every word matches | 41,174 cycles, every word matches | T16 and T17, stops-netlist |
 | Top cells, synthesized | at least 2,000 fewer than 17,364 | 17,364 | 14,552 | 15,256 | T16 and T17 |
 | Top cells after routing | fewer than 26,213 | 26,213 | 22,729 | 23,649 | T16 and T17 |
@@ -178,8 +180,8 @@ project check is named.
 | Placed cells of both levels | about 64,000 | 58,937 | 55,453 | 56,373 | Q10, T16 and T17 |
 | Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | Q10 |
 | Top cells | about 12,000, planned size corrected to 14,552 | 17,364 synthesized | 14,552 synthesized | 15,256 synthesized | T16 and T17 |
-| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | equal, 2,447 rows (R8a, commit 379ceb0) | R6, R7 and R8, handoff-interface |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | partition and top PASS in R8; ECO PASS in T17 and R8a, FAIL in R8 (missing make prerequisite) | Q10, T16 and T17, release runs R6, R7, R8 and R8a |
+| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | equal, 2,447 rows (R10, commit 29675d9) | R6, R7 and R10, handoff-interface |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | PASS at all three levels in one `make signoff` (R10) and at the release bars | Q10, T16 and T17, release runs R4, R6, R7 and R10 |
 
 Power is taken at the typical corner on the workload run's activity, with
 each partition counted at the 20.0 mW of its own run. The top's own logic
@@ -199,7 +201,8 @@ testbench (eleven runs, all passing on RTL and on the netlists of both levels),
 mutant and coverage checks of both levels in CI, the RTL of every unit,
 constraints of both levels and modes, the flow of both levels from synthesis
 to GDS with its ECO stage, the floorplan checks of both levels in CI,
-sign-off of both levels from an empty build folder (R4, R6 and R7), the
+sign-off of both levels from an empty build folder (R4, R6 and R7) and of
+all three levels of release 1.3 (R10), the
 shift-mode clock balance, port buffers, the FIFO SRAM pins, hold on
 extracted parasitics, flat timing on joined parasitics at the slow, typical
 and fast corners, the kit's stricter antenna deck, the hand-off set (`make
@@ -208,9 +211,9 @@ handoff`) with its interface held to release 1.0's, and releases 1.0,
 (specification, section 14; interface, sections 3.2 and 4; integration
 notes, section 4), reviewed (Design review record, section 7, rows C0 to
 C10 and E1 to E5), built as a scripted ECO on the routed top and signed
-off as the level `dtp_top_counter_clear` (T17, and R8a on R8's build, with
-the release bars), with every project check run on T17's netlists, which
-R8 rebuilt byte for byte, and the release 1.2 bench passing on the
+off as the level `dtp_top_counter_clear` (T17 and R10, with the release
+bars), with every project check passing on T17's netlists and on R10's,
+which rebuilt them byte for byte, and the release 1.2 bench passing on the
 patched RTL and on the ECO netlists. Release 1.1's own targets are met: 2,812 fewer synthesized top
 cells, 3,484 fewer after routing, and 12.1 mW less power on the workload.
 Release 1.2 gives each survivor of release 1.1 a test or a reason: the
@@ -220,22 +223,22 @@ why no sweep reaches the sweep counter's limit (dtp_top 6, dtp_quad 99).
 The top's planned size is corrected to its synthesized count of 14,552
 cells (specification, section 9.9; review row R14).
 
-Open: no single clean `make signoff` has given SIGNOFF PASS at all three
-levels, since R8 failed the ECO level for a missing make prerequisite,
-mended after it (Release 1.3, section 5). Three mutants of the top, the
-same three at the ECO level, and two of the partition survive at the
-normal draw, and four and three at the release bars, although the
-`mutants` check passes its bars at both levels. None is
+Open: in R10, four mutants of the top (three where sign-off sets control
+mutant 110 aside), three of the ECO level and two of the partition survive
+at the normal draw, and four, three and three at the release bars,
+although the `mutants` check passes its bars at every level. None is
 reached by a legal stimulus at a block port in zero-delay simulation, and
 each is listed with its reason in
 [runs/mutants.rst](runs/mutants.rst). The kit's density rules are not met
 without metal fill, which the block leaves to the chip
-([runs/decks.rst](runs/decks.rst)); the decks were not run again on R7's
-GDS, which differs from R6's only in its time stamps. The top's wire is 8%
+([runs/decks.rst](runs/decks.rst)); on the ECO's GDS they miss the same
+rules as on T16's, each within 0.08 point (ECO run record, section 6.2).
+The decks were not run again on R7's or R10's GDS, which differ from R6's
+and T17's only in their time stamps. The top's wire is 8%
 longer than in release 1.0, since the scan chains keep each queue entry's
 flops together. The SPEF files of each level carry one nominal extraction,
 which sign-off and the ECO stage scale by corner, and so flat timing reads
-the files as written. The kit's density rules were not run on the ECO's GDS. The counter_clear run does not cut a `PAD_WORDS` alias
+the files as written. The counter_clear run does not cut a `PAD_WORDS` alias
 read with an hclk reset, nor stop link_clk around one, and the races that
 the reset-less held bits and the minimum hresetn pulse close cannot be
 shown by its zero-delay simulation (Design review record, section 7). Each run record in [runs/](runs/) lists what it left
