@@ -303,6 +303,10 @@ $(ECO_SRC)/patched.stamp: $(ECO)/sources.stamp
 
 $(ECO)/sources.stamp: $(ECO_SOURCES) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
 
+# Stamps without settings of their own say so, or they would take those of
+# the first later stage that asks for them
+$(ECO)/sources.stamp $(ECO)/synth.stamp $(ECO)/final.stamp: SETTINGS =
+
 eco-sources: $(ECO_SRC)/patched.stamp
 
 # Resynthesis of the patched RTL with the release's script and settings
@@ -357,10 +361,95 @@ eco-image-routed: $(ECO)/final.odb
 	FROM=$< IMAGE=runs/dtp_top_counter_clear_routed.png WIDTH=1200 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 # ------------------------------------------------------------------
+# Release 1.4 ECO on the counter clear top
+# ------------------------------------------------------------------
+
+# The frozen sources with the counter clear patches and then this ECO's
+E14      := $(BUILD)/dtp_top_1_4
+E14_SRC  := $(E14)/src
+E14_RTL_PATCH   := eco/release_1_4_rtl.patch
+E14_BENCH_PATCH := eco/release_1_4_bench.patch
+E14_RTL  := $(addprefix $(E14_SRC)/,$(dtp_top_RTL))
+
+.PHONY: e14-sources e14-synth e14-patch e14-edit e14-repair e14-final e14-image-routed
+
+$(E14_SRC)/patched.stamp: $(E14)/sources.stamp
+	rm -rf $(E14_SRC)
+	mkdir -p $(E14_SRC)
+	cp --parents $(ECO_SOURCES) $(E14_SRC)
+	patch -s -d $(E14_SRC) -p1 < $(ECO_RTL_PATCH)
+	patch -s -d $(E14_SRC) -p1 < $(ECO_BENCH_PATCH)
+	patch -s -d $(E14_SRC) -p1 < $(E14_RTL_PATCH)
+	patch -s -d $(E14_SRC) -p1 < $(E14_BENCH_PATCH)
+	cd $(E14_SRC) && sha256sum $(ECO_SOURCES) > patched.stamp
+
+$(E14)/sources.stamp: $(ECO_SOURCES) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(E14_RTL_PATCH) $(E14_BENCH_PATCH)
+$(E14)/sources.stamp $(E14)/synth.stamp $(E14)/patch.stamp $(E14)/final.stamp: SETTINGS =
+
+e14-sources: $(E14_SRC)/patched.stamp
+
+$(E14)/synth.stamp: $(E14_SRC)/patched.stamp flow/synth.tcl
+$(E14)/synth.v: $(E14)/synth.stamp
+	TOP=dtp_top OUT=$(@D) RTL="$(E14_RTL)" BLACK_BOXES="$(dtp_top_BOXES)" PERIOD_PS=8695 \
+	    yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+
+e14-synth: $(E14)/synth.v
+
+# The changed cones, rebuilt on the netlist of the counter clear top. The
+# endpoints file names every register and macro pin whose logic the RTL
+# patch can reach, and cones equal to the start's are left alone.
+E14_LIBS := --macro-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+            --macro-lib $(QUAD)/dtp_quad_slow.lib
+
+$(E14)/patch.stamp: $(ECO)/dtp_top.v $(E14)/synth.v eco/release_1_4_endpoints.json flow/eco_cones.py $(QUAD)/dtp_quad_slow.lib
+$(E14)/patch.tcl: $(E14)/patch.stamp
+	python3 flow/eco_cones.py --start $(ECO)/dtp_top.v --new $(E14)/synth.v $(E14_LIBS) \
+	    --endpoints eco/release_1_4_endpoints.json --out $@ 2>&1 | tee $(@D)/patch.log
+
+e14-patch: $(E14)/patch.tcl
+
+# Edit, repair and final stages as for the counter clear ECO
+E14_ENV = $(call level_env,dtp_top) OUT=$(E14) CLOCK_TREE=1
+
+$(E14)/edit.stamp: $(ECO)/final.odb $(E14)/patch.tcl flow/dtp_top_1_4.tcl flow/route_steps.tcl $(TOP_FLOW)
+$(E14)/edit.stamp: SETTINGS = $(E14_ENV)
+$(E14)/edit.odb: $(E14)/edit.stamp
+	$(E14_ENV) FROM=$(ECO)/final.odb PATCH=$(E14)/patch.tcl \
+	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/dtp_top_1_4.tcl 2>&1 | tee $(@D)/edit.log
+
+$(E14)/eco.stamp: $(E14)/edit.odb flow/extract.tcl flow/eco.tcl flow/corner_spef.py flow/route_steps.tcl $(TOP_FLOW)
+$(E14)/eco.stamp: SETTINGS = $(E14_ENV) $(ECO_SETTINGS)
+$(E14)/eco.odb: $(E14)/eco.stamp
+	$(E14_ENV) FROM=$(E14)/edit.odb SPEF_OUT=$(@D)/edit.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(@D)/eco.log
+	$(E14_ENV) $(ECO_SETTINGS) MODE=shift SDC=$(subst _func,_shift,$(dtp_top_SDC)) \
+	    FROM=$(E14)/edit.odb PARASITICS=$(@D)/edit ECO_OUT=$(@D)/eco_shift.odb \
+	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/eco.tcl 2>&1 | tee -a $(@D)/eco.log
+	$(E14_ENV) $(ECO_SETTINGS) MODE=func \
+	    FROM=$(@D)/eco_shift.odb PARASITICS=$(@D)/eco_shift ECO_OUT=$@ \
+	    openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/eco.tcl 2>&1 | tee -a $(@D)/eco.log
+
+E14_SPEF  := $(E14)/dtp_top_slow.spef $(E14)/dtp_top_typ.spef $(E14)/dtp_top_fast.spef
+E14_FINAL := $(E14)/final.odb $(E14)/final.def $(E14)/dtp_top.v $(E14_SPEF) $(E14)/dtp_top.gds
+
+$(E14)/final.stamp: $(E14)/eco.odb flow/final.tcl flow/stream.py flow/report.tcl $(QUAD)/dtp_quad.gds $(TOP_FLOW)
+$(E14_FINAL) &: $(E14)/final.stamp
+	$(E14_ENV) FROM=$(E14)/eco.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(E14)/final.log
+	TOP=dtp_top OUT=$(E14) BLOCK_LEFS=$(QUAD)/dtp_quad.lef BLOCK_GDS=$(QUAD)/dtp_quad.gds \
+	    $(PYTHON_EXE) flow/stream.py 2>&1 | tee -a $(E14)/final.log
+	$(E14_ENV) SPEF=$(E14)/dtp_top FROM=$(E14)/final.odb STAGE=final $(OPENROAD) flow/report.tcl 2>&1 | tee -a $(E14)/final.log
+
+e14-edit:   $(E14)/edit.odb
+e14-repair: $(E14)/eco.odb
+e14-final:  $(E14_FINAL)
+
+e14-image-routed: $(E14)/final.odb
+	FROM=$< IMAGE=runs/dtp_top_1_4_routed.png WIDTH=1200 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
-.PHONY: quad-check quad-check-bad quad-early top-early eco-early
+.PHONY: quad-check quad-check-bad quad-early top-early eco-early e14-early
 
 # Floorplan and scan targets of the placed partition
 quad-check: $(QUAD)/placed.odb
@@ -387,11 +476,15 @@ top-early: $(TOP)/synth.v $(QUAD_VIEWS)
 eco-early: $(ECO)/synth.v $(QUAD_VIEWS)
 	signoff run signoff/dtp_top_counter_clear.toml --early $<
 
+# The same on the resynthesized netlist of the release 1.4 ECO
+e14-early: $(E14)/synth.v $(QUAD_VIEWS)
+	signoff run signoff/dtp_top_1_4.toml --early $< --out $(BUILD)/signoff/dtp_top_1_4.early
+
 # ------------------------------------------------------------------
 # Function and continuous integration
 # ------------------------------------------------------------------
 
-.PHONY: ci ci-steps quad-function top-function eco-function bench-bins5 write-back-bad
+.PHONY: ci ci-steps quad-function top-function eco-function e14-function bench-bins5 write-back-bad
 
 # Bench, design files and mutants of each level, each in a folder of its own
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
@@ -406,6 +499,11 @@ top-function:
 eco-function: $(ECO_SRC)/patched.stamp
 	signoff run signoff/dtp_top_counter_clear.toml --only $(FUNCTION_CHECKS) -j 6 \
 	    --out $(BUILD)/signoff/dtp_top_counter_clear.function
+
+# The release 1.4 ECO, on its patched sources
+e14-function: $(E14_SRC)/patched.stamp
+	signoff run signoff/dtp_top_1_4.toml --only $(FUNCTION_CHECKS) -j 6 \
+	    --out $(BUILD)/signoff/dtp_top_1_4.function
 
 # Workload with five bins against the model, outside sign-off
 BINS5      := $(BUILD)/bins5
@@ -443,7 +541,7 @@ write-back-bad:
 CI_STEPS := top-function quad-function bench-bins5 write-back-bad four-state four-state-bad queue-writes queue-writes-bad \
             quad-place quad-check quad-check-bad quad-early top-early \
             queue-gates queue-gates-bad top-check top-check-bad \
-            eco-function counter-clear-late-bad eco-early
+            eco-function counter-clear-late-bad eco-early e14-function repairs-bad e14-early
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -461,3 +559,4 @@ include scripts/floorplan.mk
 include scripts/handoff.mk
 include scripts/decks.mk
 include scripts/counter_clear.mk
+include scripts/release_1_4.mk

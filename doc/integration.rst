@@ -251,15 +251,18 @@ core    tdc_window                   low, and low through the init pass until th
                                      window, 550 core cycles after the release at the earliest
 core    tdc_valid, tdc_pixel,        ignored, and no event is counted
         tdc_time
-core    AHB                          reads of core-domain registers, and transfers that wait on
-                                     the core, end with ERROR. hclk-domain registers answer.
+core    AHB                          reads of core-domain registers end as in the Carmel-DTP
+                                     depth tracker interface, section 3.1. Transfers that wait
+                                     on the core end with ERROR, and hclk-domain registers
+                                     answer.
 core    depth_valid, depth_data      the word on the output stays until it is taken, then the
                                      link side pads its sub-frame with null words
 hclk    hreadyout, hresp             high and low (OKAY), and no transfer is taken
 link    depth_valid                  low
 link    depth_data                   not reset, keeps its last value
 link    depth_ready                  ignored
-link    AHB                          reads of PAD_WORDS and of its alias end with ERROR
+link    AHB                          reads of PAD_WORDS and of its alias end as in the
+                                     Carmel-DTP depth tracker interface, section 3.1
 ======  ===========================  =========================================================
 
 5. Clock stops
@@ -273,9 +276,11 @@ Clock         Stopped by          Phase            Around a stop
 ============  ==================  ===============  ================================================
 quadrant q    software, bit q of  next window or   Software writes the bit and reads QSTATq for the
               QUAD_STOP           gap start        boundary and sub-frame at which it applied.
-hclk          the chip            any              A transfer in progress and a commit offer
-                                                   complete after the restart. The core runs on
-                                                   its active configuration meanwhile.
+hclk          the chip            any              A transfer in progress completes after the
+                                                   restart. A commit offered before the stop is
+                                                   loaded and taken at the next window start
+                                                   during it, and only its acknowledge waits for
+                                                   the restart.
 link_clk      the chip            any              depth_valid and depth_data hold. A stop longer
                                                    than the depth FIFO covers replaces words by
                                                    null words, counted in DROPPED_WORDS.

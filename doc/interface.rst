@@ -111,9 +111,10 @@ and has no effect. Bits not listed read as zero and are ignored on write.
 Registers in the hclk domain answer without wait states, except where a
 configuration write waits on a commit offer (section 4). Registers in the
 core and link domains are read through a request and acknowledge handshake,
-with wait states until the value returns. Such a read ends with ERROR when
-its domain is in reset at the request or enters reset before the value
-returns.
+with wait states until the value returns. A core-domain or link-domain
+read waits up to six hclk cycles whenever its domain's reset request is up.
+It ends with ERROR when the request stays up that long, and otherwise
+returns reset values or later ones.
 
 Each statistics counter also answers at an alias, 0x200 above its own
 address. An alias is read-only, and a write to it ends with ERROR, as a
@@ -155,8 +156,8 @@ Address  Name                 Domain  Dir   Reset        Fields
 0x044    SUBFRAME             core    R     0x00000000   [15:0] current sub-frame number
 0x050    QSTAT0               core    R     0x00000000   [0] STOPPED, [1] BOUNDARY (0 window
 0x054    QSTAT1                                          start, 1 gap start) and [31:16]
-0x058    QSTAT2                                          sub-frame of the last change
-0x05C    QSTAT3
+0x058    QSTAT2                                          sub-frame whose window or gap start
+0x05C    QSTAT3                                          applied the last change
 0x100    EVENTS0              core    R     0x00000000   events accepted, quadrant 0
 0x104    LOST_GAP0            core    R     0x00000000   events lost in the gap
 0x108    LOST_STOP0           core    R     0x00000000   events lost to a stopped quadrant
@@ -164,9 +165,12 @@ Address  Name                 Domain  Dir   Reset        Fields
 0x110    LOST_SAT0            core    R     0x00000000   events that found their bin at 255
 0x114    SWEEP_LEN0           core    R     0x00000000   [10:0] last sweep length
 0x120    ...                  core    R                  quadrant 1, then 0x140 and 0x160
-0x180    DROPPED_WORDS        core    R     0x00000000   result words replaced by null words
+0x180    DROPPED_WORDS        core    R     0x00000000   result words replaced by null words or
+                                                         dropped with their sub-frame
 0x184    DISCARD_WORDS        core    R     0x00000000   result words discarded after a link reset
-0x1C0    PAD_WORDS            link    R     0x00000000   null words padded after a core reset
+0x1C0    PAD_WORDS            link    R     0x00000000   null words padded after a core reset,
+                                                         each counted as it is placed on the
+                                                         output
 0x300    EVENTS0_CLEAR        core    R     0x00000000   EVENTS0, restarted by the read
 0x304    LOST_GAP0_CLEAR      core    R     0x00000000   LOST_GAP0, restarted by the read
 0x308    LOST_STOP0_CLEAR     core    R     0x00000000   LOST_STOP0, restarted by the read
@@ -213,34 +217,33 @@ QUAD_STOP change against a window or gap start     applied at the first boundary
 counter read while it counts                       returns its value in one cycle of its own
                                                    domain's clock between the request and the
                                                    reply
-access during a core reset                         core-domain reads and waiting transfers end
-                                                   with ERROR. hclk-domain registers answer, and
-                                                   so do PAD_WORDS and its alias, since the link
-                                                   domain counts on
+access during a core reset                         core-domain reads wait, then end as in section
+                                                   3.1, and waiting transfers end with ERROR.
+                                                   hclk-domain registers answer, and so do
+                                                   PAD_WORDS and its alias, since the link domain
+                                                   counts on
 access in the first hclk cycle after hresetn       taken
 rises
-access in the first hclk cycle after a core reset  taken. A core-domain read waits up to six hclk
-ends                                               cycles for the core's reset request to clear
-                                                   and returns reset values or later ones, and
-                                                   hclk registers answer as usual
-access during a link reset                         PAD_WORDS reads end with ERROR, all others
-                                                   answer as usual
-read whose value its domain took before that       returns the value taken or ends with ERROR,
-domain's reset                                     which is free, since the reply registers have
-                                                   no reset. The reset clears the counter, so no
-                                                   count is reported twice
+access in the first hclk cycle after a core reset  taken. A core-domain read waits as in section
+ends                                               3.1, and hclk registers answer as usual
+access during a link reset                         PAD_WORDS reads wait, then end as in section
+                                                   3.1, and all others answer as usual
+read whose value its domain took before that       returns the value taken or ends as in section
+domain's reset                                     3.1, which is free, since the reply registers
+                                                   have no reset. The reset clears the counter, so
+                                                   no count is reported twice
 alias read against a count step in the same cycle  the value read leaves the step out and the
                                                    restarted counter holds it, so it appears in
                                                    the next read and none is lost
 alias read of a saturated counter                  returns 0xFFFFFFFF and restarts from the held
                                                    step, so counts lost to the saturation stay
                                                    lost
-alias read in the first hclk cycle after its       taken as at the plain address. It waits up to
-domain's reset ends                                six hclk cycles for the reset request to clear,
-                                                   returns 0 or the counts since the release and
-                                                   restarts the counter
-alias read during its domain's reset               ends with ERROR and clears nothing that the
-                                                   reset does not clear
+alias read in the first hclk cycle after its       taken as at the plain address. It waits as in
+domain's reset ends                                section 3.1, returns 0 or the counts since the
+                                                   release and restarts the counter
+alias read during its domain's reset               waits, then ends as in section 3.1. A read that
+                                                   ends with ERROR clears nothing that the reset
+                                                   does not clear
 hclk reset during an alias read                    the reply is discarded, and whether the counter
                                                    restarts is free. It restarts when its far end
                                                    takes the request, up to two cycles of the far
@@ -255,9 +258,10 @@ PAD_WORDS read while link_clk was stopped          same instant as the late take
                                                    between the takes. Software reads PAD_WORDS
                                                    only while link_clk runs, and not within two
                                                    link cycles after a stopped link_clk restarts
-PAD_WORDS alias read around a link reset           ends with ERROR during the reset, which clears
-                                                   the counter anyway, and the first read after it
-                                                   is taken as at the plain address
+PAD_WORDS alias read around a link reset           waits during the reset, then ends as in section
+                                                   3.1, and the reset clears the counter anyway.
+                                                   The first read after it is taken as at the
+                                                   plain address
 alias and plain reads of one counter in turn       a plain read returns the counts since the last
                                                    alias read and restarts nothing, and the next
                                                    alias read returns those and any later ones

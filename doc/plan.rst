@@ -92,8 +92,8 @@ with ``tdc_window`` low. The first window starts when the init pass has ended
 and the committed configuration has been reloaded from the register file
 (section 6.3). When the reload has ended by then, the first cycle with
 ``tdc_window`` high comes exactly 550 core cycles after the first core_clk
-edge at which the core reset is released. No event is accepted and none is
-counted before the first window.
+edge at which ``core_rst_n`` is high and ``CTRL.CORE_RESET`` is clear. No
+event is accepted and none is counted before the first window.
 
 3. Event path
 =============
@@ -266,6 +266,10 @@ BINS/2 is an integer division. With a hit the pixel tracks:
   is g + d when L >= E, else g - d, modulo 4096. When S = 0 the gate stays.
 - The new mode is track and the new miss count is 0.
 
+A return that lies in any one bin stays in the window only with GAIN at most
+(BINS + 1) / 2. The reset value 8 is above that, so software sets GAIN
+before its first ``COMMIT``.
+
 Without a hit:
 
 - in track mode, the miss count becomes m' = min(m + 1, 7) and the gate
@@ -293,11 +297,11 @@ a constant of ``dtp_pkg``).
 ``dtp_quad_ctrl`` holds the sweep and init address counters, drives
 ``stat_busy`` while an init pass or a sweep is in progress, and counts the
 sweep length from ``seq_gap`` to the last write-back into
-``stat_sweep_len``, which holds its value until the next ``seq_gap``. The
-count is 11 bits wide and stops at 2,047. Between sweeps it runs on, and
-it stops there whenever a gap and the next window last longer than that
-together, but ``stat_sweep_len`` takes it only at the last write-back,
-which no sweep delays past 1,073 cycles (section 9.3).
+``stat_sweep_len``, which holds its value until the next sweep's last
+write-back. The count is 11 bits wide and stops at 2,047. Between sweeps it
+runs on, and it stops there whenever a gap and the next window last longer
+than that together, but ``stat_sweep_len`` takes it only at the last
+write-back, which no sweep delays past 1,073 cycles (section 9.3).
 
 5. Result path
 ==============
@@ -320,7 +324,8 @@ exactly 1,024 words, in pixel order, unless the FIFO is full for a long time
 The sweep never waits for the link. When the depth FIFO is full, the
 collector replaces each word that does not fit by a null word
 (0xFFF0FFF0FFF0FFF0) in its place, written as soon as there is room, and
-counts the replaced word in ``DROPPED_WORDS``. Once a word has been replaced,
+counts the replaced word in ``DROPPED_WORDS``. A sub-frame none of whose
+words entered the FIFO gets no null words. Once a word has been replaced,
 the rest of that sub-frame goes out as null words, to keep the order.
 
 The collector keeps the number of words of the current stream sub-frame
@@ -352,8 +357,13 @@ The stream output ``depth_valid``, ``depth_data`` is registered on
 link_clk and follows valid/ready rules: a word is transferred on a link_clk
 edge at which both ``depth_valid`` and ``depth_ready`` are high, and
 ``depth_data`` holds while ``depth_valid`` is high and the word has not been
-taken. The FIFO holds 512 words, so a link stop of up to about 400 link
-cycles during a sweep loses nothing.
+taken. The read side sends one word in every link cycle in which the FIFO
+holds one and ``depth_ready`` is high. The FIFO holds 512 words, so a link
+stop of up to 370 link cycles (3.7 us) anywhere in a sweep loses nothing.
+
+The stream carries every word only when the window and gap together last
+at least 1,178 core cycles. Shorter sub-frames have words replaced as in
+section 5.2.
 
 The link side counts the transferred words modulo 1,024. This count is 0 at
 the start of every stream sub-frame.
@@ -371,7 +381,8 @@ registers into the committed copy, which is also held in the hclk domain,
 and offers the committed copy to the core. The core loads it into its
 pending copy, and the pending copy becomes active at the next window start,
 never during a sweep. ``STATUS`` records the number of the sub-frame whose
-window start took the last commit.
+window start took the last commit. A copy loaded during the init pass
+becomes active at once, as the reload does, and ``STATUS`` then shows 0.
 
 While an offer is outstanding, a write to a configuration register or to
 ``COMMIT`` waits (``hreadyout`` low) until the core has acknowledged the
@@ -383,10 +394,10 @@ not wait.
 
 The core takes the committed copy in one cycle and then waits three core
 cycles. When an hclk reset has been seen in that time, through the
-reset-request synchronizer of section 7.4, the load is dropped and the
-pending copy is not used. Otherwise the pending copy is marked valid and the
-load is acknowledged. A pending copy that was marked valid survives a later
-hclk reset.
+reset-request synchronizer of section 7.4, the load is dropped. Otherwise
+the load is marked valid and acknowledged. A load replaces the pending copy
+only once it is marked valid, so a dropped load leaves an earlier valid copy
+pending. A pending copy that was marked valid survives a later hclk reset.
 
 6.3 Reload after a core reset
 -----------------------------
@@ -461,18 +472,21 @@ effect.
 Reset   What resets                                 What carries on                     Ports meanwhile
 ======  ==========================================  ==================================  =========================================
 core    top core logic and all four quadrants.      register file and committed copy.   tdc_window is low and no event is
-        The pixel words are rewritten by the init   The link side keeps the word on     accepted. AHB accesses to core-domain
-        pass, with every quadrant clock on, and     its output until it is taken, then  registers, and transfers waiting on the
-        the committed configuration is reloaded     pads the rest of that sub-frame     core, end with ERROR.
-        before the first window. The depth FIFO     with null words (PAD_WORDS) from
-        is emptied on both sides.                   its own word count.
+        The pixel words are rewritten by the init   The link side keeps the word on     accepted. AHB reads of core-domain
+        pass, with every quadrant clock on, and     its output until it is taken, then  registers end as in the Carmel-DTP depth
+        the committed configuration is reloaded     pads the rest of that sub-frame     tracker interface, section 3.1, and
+        before the first window. The depth FIFO     with null words (PAD_WORDS) from    transfers waiting on the core end with
+        is emptied on both sides.                   its own word count.                 ERROR.
 hclk    register file and committed copy to         the core keeps its active and       AHB transfers are not taken.
         their reset values.                         valid pending copies, and the
                                                     counters keep counting.
 link    FIFO read side and stream output. The       sweeps, counting, registers.        depth_valid is low. The stream resumes
         write side empties the FIFO and discards                                        with word 0 of a sub-frame.
         results up to the next sweep start
-        (DISCARD_WORDS).
+        (DISCARD_WORDS). The words of a sweep that
+        starts while the link domain is in reset
+        are counted in DROPPED_WORDS, and none is
+        sent.
 ======  ==========================================  ==================================  =========================================
 
 Words that are in the FIFO or in the output register when a reset empties
@@ -821,13 +835,15 @@ their halos, and the project's check (``make quad-utilization``) holds it at
 
 The four partitions sit in a mirrored 2x2 (u_quad0 R0, u_quad1 MY, u_quad2
 MX, u_quad3 R180) on either side of a vertical spine. The two partition rows
-fix the height with a 40 um channel between them, which carries the AHB
-wires from the west edge to the spine. The die is 1.2 times as wide as it is
-tall, and that sets the width of the spine. The spine holds the TDC input at
-the north end, the distributor, sequencer, clock control, registers and
-collector in the middle, and the depth FIFO at the south end. TDC events and
-core_clk enter at the north edge, the depth stream and link_clk leave at the
-south edge, and AHB-Lite, hclk and the test controls enter at the west edge.
+fix the height with a 41.58 um channel between them, which carries the AHB
+wires from the west edge to the spine. The core height is rounded up to
+whole 3.78 um rows, which puts the channel 1.58 um over the 40 um limit for
+a plain channel. The die is 1.2 times as wide as it is tall, and that sets
+the width of the spine. The spine holds the TDC input at the north end, the
+distributor, sequencer, clock control, registers and collector in the
+middle, and the depth FIFO at the south end. TDC events and core_clk enter
+at the north edge, the depth stream and link_clk leave at the south edge,
+and AHB-Lite, hclk and the test controls enter at the west edge.
 
 The FIFO's two SRAMs stand upright (R90 and R270) with their pins facing a
 90 um channel, which holds the FIFO's pointers and synchronizers, so it is
@@ -1274,5 +1290,111 @@ release 1.2, from which no start cell may move or be removed and on whose
 clock tree only the two alias flops are new. The project's own checks run
 on the ECO's netlists and parasitics as well, among them scan shift with
 184 flops on the hclk chain and the flat clock insertion, which measures
-the new flops against the rest of the hclk tree. No run of release 1.3
-has finished, so every result of the ECO is pending.
+the new flops against the rest of the hclk tree.
+
+15. Release 1.4 repairs
+=======================
+
+15.1 Function
+-------------
+
+Release 1.4 changes three rules of the top, each stated in its own
+section: a core-domain or link-domain read that its domain's reset request
+meets waits and is sent again (interface, section 3.1), a load replaces the
+pending copy only once it is marked valid (section 6.2), and a sub-frame
+none of whose words entered the FIFO gets no null words (sections 5.2 and
+7.3). In ``dtp_regs`` a reset request that rises while a read is out takes
+the transfer back to its settle state with the count restarted, and the
+offered copy is captured into six load registers, 53 bits in all, which
+move into the pending copy when the load is done. Only a window start's
+take clears the pending copy's valid bit. In ``dtp_collector`` a pad word
+is written only while the sub-frame's word position is not 0.
+
+15.2 Implementation
+-------------------
+
+Release 1.4 is built as a functional ECO on the routed top database of
+release 1.3. The patched RTL is synthesized with the release's script, and
+``flow/eco_cones.py`` compares it with the netlist of the start database at
+every register, macro input and output port that the RTL change can reach
+(``eco/release_1_4_endpoints.json``): the transfer state and settle count,
+the pending copy and its valid bit, the collector's position, owed count
+and flags, the FIFO's write pointers and the write enables of both FIFO
+SRAMs. Where an endpoint's cone differs, the cone of the new netlist is
+built on the database, and each of its nets whose structure, down to the
+registers and ports, equals a net of the start netlist is taken from the
+database instead. Registers, ports and macro pins are matched by name.
+
+``flow/dtp_top_1_4.tcl`` makes the edit. The new registers are scan flops,
+each placed by the register that reads it and inserted on that register's
+chain just ahead of it. Each is clocked from its partner's leaf where the
+leaf has fewer than 8 sinks, and otherwise from a new leaf buffer, of the
+partner leaf's master, on the same branch. A constant pin takes a tie cell
+of its own, and every net that the edit takes past Liberty's fanout limit
+of 8 keeps its start loads and takes the new ones through a tree of
+``sg13g2_buf_2``. Start cells that lose every load with the old cones are
+removed. The new cells are then placed with every start cell fixed and
+repaired at the placement margins of the first build (slew margin 20%,
+setup margin 0.6 ns). A start cell that the repair resizes gets its own
+master back, so that only new cells and buffers carry the repair. The
+changed nets are routed incrementally, with antenna repair and fill, and
+the release's repair stage and final stage follow, as for release 1.3.
+
+The cells of the edit are given in the following table.
+
+=======================================  ==========================  =====
+Group                                    Cell                        Cells
+=======================================  ==========================  =====
+Load registers and position bit 10       ``sg13g2_sdfrbpq_1``        54
+Gates of the rebuilt cones               gates                       412
+Clock leaf buffers                       leaf buffer master          13
+Fanout buffers                           ``sg13g2_buf_2``            78
+Tie cells                                ``sg13g2_tiehi``, ``tielo`` 53
+Repair buffers                           buffers                     15
+Total added                              -                           625
+Removed, dead logic of the old cones     gates and buffers           300
+=======================================  ==========================  =====
+
+The die, the partitions, the outline, the pins and the floorplan of section
+10.2 stay as they are, so the channel between the partition rows stays
+41.58 um wide. The sign-off targets of the ECO are given in the following
+table.
+
+=================================  ===========  =======  ===========
+Figure                             Release 1.3  Limit    Release 1.4
+=================================  ===========  =======  ===========
+Synthesized cells                  15,256       24,000   15,344
+Cells added                        902          638      626
+Start cells moved                  0            1        1
+Start cells removed                0            300      300
+Setup, func, slow corner           +0.249 ns    0 ns     +0.119 ns
+Hold, func                         +0.075 ns    0 ns     +0.075 ns
+=================================  ===========  =======  ===========
+
+The release 1.4 column comes from run T18 and its sign-off run. The moved
+start cell is the buffer ``place8051``, which the release's repair stage
+sizes up for setup and moves by one site. Setup and hold are sign-off's
+worst, hold over all corners.
+
+15.3 Verification
+-----------------
+
+The RTL, testbench and model of release 1.2 stay as they are, and ``make``
+applies the counter clear patches and then the patches of release 1.4 to a
+copy. The patched testbench extends three runs. core_reset reads every
+core-domain register kind and ``PAD_WORDS`` in the first hclk cycle after
+core and link resets of 1 to 8 ns and of two core cycles, at the restart of
+a stopped hclk after longer resets, and while a short reset meets the
+read. commit offers a second copy 4 to 6 core cycles before a window start
+with a valid copy pending, and cuts such a load with an hclk reset.
+link_reset lets a whole sweep pass in a link reset, released 1 to 8 us
+before the next sweep start from ``CTRL.LINK_RESET`` or the pin, and
+makes a core reset with ``link_clk`` stopped. Each of the three runs fails
+on the release 1.3 RTL (``make repairs-bad``), and every run of the
+release 1.3 testbench passes on the repaired RTL and on the ECO netlist.
+
+The ECO netlist is checked for equivalence with the resynthesized patched
+RTL, register by register, and signed off against the top's limits and
+against the routed database of release 1.3, from which no start cell may
+move and only the listed dead cells may be removed. The project's own
+checks run on the ECO's netlists and parasitics as well.

@@ -28,6 +28,21 @@ dtp_top,setup_slack_ns,0.259795
 dtp_top,synth_cells,14552
 dtp_top,timed_endpoints,24749
 dtp_top,wire_length_um,2.16762e+06
+dtp_top_1_4,bench_events_per_cycle,4
+dtp_top_1_4,bench_sweep_cycles,1073
+dtp_top_1_4,cell_area_um2,560731
+dtp_top_1_4,core_area_um2,5.85913e+06
+dtp_top_1_4,die_area_um2,6.07041e+06
+dtp_top_1_4,excepted_endpoints,1886
+dtp_top_1_4,exceptions,6
+dtp_top_1_4,hold_slack_ns,0.074784
+dtp_top_1_4,max_delays_ns,8
+dtp_top_1_4,period_ns,8.695
+dtp_top_1_4,power_mw,115.822
+dtp_top_1_4,setup_slack_ns,0.119196
+dtp_top_1_4,synth_cells,15344
+dtp_top_1_4,timed_endpoints,24961
+dtp_top_1_4,wire_length_um,2.27691e+06
 dtp_top_counter_clear,bench_events_per_cycle,4
 dtp_top_counter_clear,bench_sweep_cycles,1073
 dtp_top_counter_clear,cell_area_um2,554058

@@ -8,10 +8,8 @@ source scripts/check_common.tcl
 # Targets
 # ------------------------------------------------------------------
 
-# The floorplan snaps the core height up to whole 3.78 um rows, so the gap
-# between the partition rows is 40 um plus less than one row.
-set row_gap_min    40.0
-set row_gap_max    43.78
+# A plain channel is at most 40 um wide
+set row_gap_max    40.0
 
 # Each FIFO SRAM is rounded to the 0.48 um grid on its own, which moves the
 # channel by up to 0.48 um and its middle by up to 0.24 um.
@@ -111,8 +109,8 @@ set spine [list $core_x0 $core_x1]
 if {[llength [dict filter $quads key u_quad0 u_quad1 u_quad2 u_quad3]] == 8} {
     foreach {column north south} {west u_quad0 u_quad2 east u_quad1 u_quad3} {
         set gap [expr {[lindex [dict get $quads $north] 1] - [lindex [dict get $quads $south] 3]}]
-        judge "row gap" [expr {$gap >= $row_gap_min - 0.005 && $gap <= $row_gap_max + 0.005}] \
-            [format "%s column %.2f um, %.2f to %.2f um wanted" $column $gap $row_gap_min $row_gap_max]
+        judge "row gap" [expr {$gap <= $row_gap_max + 0.005}] \
+            [format "%s column %.2f um, at most %.2f um wanted" $column $gap $row_gap_max]
     }
     set spine [list [lindex [dict get $quads u_quad0] 2] [lindex [dict get $quads u_quad1] 0]]
 }

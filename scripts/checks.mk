@@ -4,6 +4,7 @@
 
 CHECKS ?= $(BUILD)/checks
 ECO_CHECKS := $(BUILD)/checks_counter_clear
+E14_CHECKS := $(BUILD)/checks_1_4
 CHECK_THREADS := 3
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 
@@ -383,6 +384,12 @@ ECO_SIGNOFF_CHECKS := flat-parasitics flat-timing flat-timing-bad clock-insertio
                       stops-netlist stops-netlist-bad queue-gates
 ECO_OWN_CHECKS     := release-bench-eco-rtl release-bench-eco-netlist counter-clear-late-bad
 
+# The same checks again on the release 1.4 ECO, with the release 1.3 bench
+# and the bad case of the repairs after them
+E14_CHECKS_ENV := CHECKS=$(E14_CHECKS) TOP_NETLIST=$(E14)/dtp_top.v TOP_PARASITICS=$(E14)/dtp_top \
+                  FOUR_STATE_RTL="$(E14_RTL)" GATES_NETLIST=$(E14)/dtp_top.v
+E14_OWN_CHECKS := release-bench-e14-rtl release-bench-e14-netlist repairs-bad
+
 # A shell loop that runs each check or step of $(1) with the settings $(2), counts
 # it in passed or failed, and names it with the suffix $(3)
 comma := ,
@@ -399,9 +406,9 @@ signoff: export GATES_NETLIST = $(TOP_NETLIST)
 # Both levels and the ECO to GDS, with the ECO's resynthesized netlist that
 # its sign-off compares against, the sign-off command on each, then the
 # project's own checks. Every step runs, and the last line counts them.
-signoff: quad-final quad-abstract top-final eco-final eco-synth
+signoff: quad-final quad-abstract top-final eco-final eco-synth e14-final e14-synth
 	@passed=0; failed=0; \
-	for level in dtp_quad dtp_top dtp_top_counter_clear; do \
+	for level in dtp_quad dtp_top dtp_top_counter_clear dtp_top_1_4; do \
 	    echo "=== signoff run signoff/$$level.toml"; \
 	    if signoff run signoff/$$level.toml; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "FAILED: signoff $$level"; fi; \
@@ -409,7 +416,18 @@ signoff: quad-final quad-abstract top-final eco-final eco-synth
 	$(call run_checks,$(SIGNOFF_CHECKS)) \
 	$(call run_checks,$(ECO_SIGNOFF_CHECKS),$(ECO_CHECKS_ENV),$(comma) counter clear ECO) \
 	$(call run_checks,$(ECO_OWN_CHECKS)) \
+	$(call run_checks,$(ECO_SIGNOFF_CHECKS),$(E14_CHECKS_ENV),$(comma) release 1.4 ECO) \
+	$(call run_checks,$(E14_OWN_CHECKS)) \
 	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The release 1.4 ECO's checks alone, on what BUILD holds
+.PHONY: e14-checks
+e14-checks:
+	@passed=0; failed=0; \
+	$(call run_checks,$(ECO_SIGNOFF_CHECKS),$(E14_CHECKS_ENV),$(comma) release 1.4 ECO) \
+	$(call run_checks,$(E14_OWN_CHECKS)) \
+	echo "e14 checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # The ECO's own checks alone, on what BUILD holds
@@ -440,3 +458,8 @@ entry-gate-slack:
 .PHONY: eco-entry-gate-slack
 eco-entry-gate-slack:
 	$(MAKE) --no-print-directory entry-gate-slack ENTRY_GATE_DB=$(ECO)/final.odb CHECKS=$(ECO_CHECKS) TOP_PARASITICS=$(ECO)/dtp_top
+
+# And on the release 1.4 ECO
+.PHONY: e14-entry-gate-slack
+e14-entry-gate-slack:
+	$(MAKE) --no-print-directory entry-gate-slack ENTRY_GATE_DB=$(E14)/final.odb CHECKS=$(E14_CHECKS) TOP_PARASITICS=$(E14)/dtp_top

@@ -8,8 +8,8 @@ HANDOFF_OPENROAD = openroad -exit -no_init -threads 2
 
 .PHONY: handoff handoff-set handoff-check-bad handoff-interface handoff-interface-bad handoff-interface-fixture
 
-# The top of the set is the counter clear ECO of the routed release top
-HANDOFF_FROM ?= $(ECO)
+# The top of the set is the release 1.4 ECO of the routed counter clear top
+HANDOFF_FROM ?= $(E14)
 
 # Files of the set, by level
 HANDOFF_QUAD  := $(notdir $(QUAD_VIEWS) $(QUAD)/dtp_quad.v $(QUAD_SPEF)) dtp_quad_func.sdc dtp_quad_shift.sdc
@@ -67,7 +67,7 @@ endef
 
 # Both levels and the ECO brought up to date, then packed, and the top's
 # interface held to release 1.0's
-handoff: quad-final quad-abstract eco-final
+handoff: quad-final quad-abstract e14-final
 	$(pack_handoff)
 	$(MAKE) --no-print-directory handoff-interface
 

@@ -28,6 +28,7 @@ Each release is named by its commit. The repository holds no tags.
 | 1.1 | `a02c322` | each of the top's 128 queue entries clocked through its own gate, in place of 2,688 hold muxes; fewer cells and less power, same function, ports and interface (run R6) |
 | 1.2 | `293fd4e` | the testbench and model only: a run at bin shift 3 through every queue entry, and a check in every run that no count meets a sweep write-back; one more mutant of the top caught, the design and its layout unchanged (run R7) |
 | 1.3 | `29675d9` | a read-and-clear alias of each of the 23 statistics counters, at its address plus 0x200, built as a functional ECO on the routed top of release 1.2; partition, ports, pins, outline, placement and clock tree unchanged (runs T17 and R10) |
+| 1.4 | see Status of release 1.4 | three faults of the top mended (reads that a short reset meets, a COMMIT loaded just before a window start, a sweep in a link reset), built as a functional ECO on the routed top of release 1.3; partition, ports, pins, outline and clock tree unchanged (run T18) |
 
 Release 1.0 stays buildable from its commit: check out `72378a0` into a
 fresh folder, link `build/` to an empty folder, and run `make signoff`, then
@@ -36,6 +37,50 @@ model and limits equal the locked ones, but the partition's bench
 `tb/dtp_quad_tb.sv`, which the lock now also holds, came after that commit,
 so `signoff lock` on a fresh checkout of it fails on that one file. The
 rebuild of release 1.0 was not run again for this release.
+
+## Status of release 1.4
+
+Release 1.4 mends three faults of the top's RTL. A core-domain or
+link-domain read that its domain's reset request meets now waits and is
+sent again, and ends with ERROR only when the request stays up for six
+hclk cycles (interface, section 3.1). A load replaces the pending copy only
+once it is marked valid, so a COMMIT loaded just before a window start no
+longer discards an earlier valid copy (specification, section 6.2). A
+sub-frame none of whose words entered the FIFO gets no null words, so a
+sweep in a link reset no longer crowds out the next one (sections 5.2 and
+7.3). The documents also take the corrections of their wording that came
+with these repairs.
+
+The change is a functional ECO on the routed top of release 1.3. `eco/`
+holds the patches of the RTL and of the testbench, which `make` applies
+after the counter clear patches to copies under `build/dtp_top_1_4/src`.
+The patched RTL is resynthesized, `flow/eco_cones.py` rebuilds the changed
+register and SRAM-pin cones on the netlist of the routed counter clear top,
+and `flow/dtp_top_1_4.tcl` makes the edit, repairs the new cells with the
+start cells' masters and places kept, and routes the changed nets. The
+release's repair and final stages follow (specification, section 15.2).
+The edit adds 625 cells, among them 53 load registers and one more position
+bit, and removes 300 cells of the old cones. The partition, its views, the
+top's outline, ports, pins and clock tree are those of release 1.3, with
+the new registers on 13 new leaf buffers.
+
+Run T18 built the ECO in one build folder. Sign-off of the level
+`dtp_top_1_4` passed every check but the three goals that an `--only` run
+cannot judge (run record, section 4), with setup +0.119 ns and hold
++0.075 ns, and flat timing on the ECO netlists gave +0.367 ns setup and
++0.036 ns hold. The partition, the top of release 1.2 and the counter
+clear level passed sign-off again in the same build folder. The testbench
+extends the core_reset, commit and link_reset runs, each of which fails on
+the release 1.3 RTL (`make repairs-bad`), and every run of the release 1.3
+testbench passes on the repaired RTL. The record of the ECO is
+[runs/dtp_top_1_4.rst](runs/dtp_top_1_4.rst).
+
+The channel between the partition rows is 41.58 um wide, 1.58 um over the
+requirements' limit of 40 um for a plain channel, because the floorplan of
+release 1.2 rounds the core height up to whole 3.78 um rows. The top's
+floorplan check now bounds the gap from above, and the miss is listed in
+`signoff/pending` under `top-check:row_gap`. An ECO keeps the outline, so
+the miss stands until a new top layout.
 
 ## Status of release 1.3
 
@@ -262,16 +307,22 @@ the early sign-off checks of both levels, the check of the synthesized
 top's 128 queue entry gates and its bad case, the top's floorplan check
 with its bad case, and for the counter clear ECO the bench, mutants and
 coverage on the patched sources, the bad case of a counter that restarts
-one cycle late, and the early check of the resynthesized patched RTL. `.ci/run` calls it. Each stage of the flow is a make target
+one cycle late, and the early check of the resynthesized patched RTL, and
+the same for the release 1.4 ECO, whose bad case runs the extended
+testbench on the release 1.3 RTL (`make repairs-bad`). The top's floorplan
+check passes a failed item only where `signoff/pending` lists it as a miss
+under `top-check`, and its bad case also runs the miss list without that
+row. `.ci/run` calls it. Each stage of the flow is a make target
 (`make quad-final`, `make top-final`), with its database under
 `build/<level>/`. `make signoff` rebuilds both levels to GDS, the ECO stage
-included, and the counter clear ECO on the routed top (`make eco-final`,
-under `build/dtp_top_counter_clear/`), runs `signoff` on the partition, the
-top and the ECO, and then the project's own checks on the release and on
-the ECO, each with the bad case that it must catch. `make eco-checks` runs
-the ECO's checks alone. `make handoff` packs the hand-off set, with the top
-from the ECO, into `build/handoff/` and compares the top's interface with
-release 1.0's,
+included, the counter clear ECO on the routed top (`make eco-final`, under
+`build/dtp_top_counter_clear/`) and the release 1.4 ECO on the counter clear
+top (`make e14-final`, under `build/dtp_top_1_4/`), runs `signoff` on the
+partition, the top and both ECO levels, and then the project's own checks
+on the release and on each ECO, each with the bad case that it must catch.
+`make eco-checks` and `make e14-checks` run one ECO's checks alone. `make
+handoff` packs the hand-off set, with the top from the release 1.4 ECO,
+into `build/handoff/` and compares the top's interface with release 1.0's,
 `make entry-gate-slack` and `make eco-entry-gate-slack` report the
 slack of the queue entry gates' enables at each corner, and `make antenna-strict density` runs the kit's
 stricter antenna deck and its density rules on both GDS files.
@@ -280,9 +331,9 @@ stricter antenna deck and its density rules on both GDS files.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/, tb/ | reference model and self-checking top-level testbench |
-| eco/ | the counter clear ECO's patches of the RTL, and of the testbench and model, and its design file |
+| eco/ | the patches of the RTL and of the testbench and model of the counter clear ECO and of the release 1.4 ECO, their design files, and the endpoints of the release 1.4 patch |
 | constraints/ | SDC by level and mode |
-| flow/ | Yosys and OpenROAD scripts, one per stage, and the counter clear edit |
+| flow/ | Yosys and OpenROAD scripts, one per stage, the counter clear edit, and the cone patch and edit of release 1.4 |
 | scripts/ | the project's own checks and reports |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes and review record |
