@@ -1350,8 +1350,8 @@ Gates of the rebuilt cones               gates                       412
 Clock leaf buffers                       leaf buffer master          13
 Fanout buffers                           ``sg13g2_buf_2``            78
 Tie cells                                ``sg13g2_tiehi``, ``tielo`` 53
-Repair buffers                           buffers                     15
-Total added                              -                           625
+Repair buffers                           buffers                     16
+Total added                              -                           626
 Removed, dead logic of the old cones     gates and buffers           300
 =======================================  ==========================  =====
 
@@ -1364,15 +1364,15 @@ table.
 Figure                             Release 1.3  Limit    Release 1.4
 =================================  ===========  =======  ===========
 Synthesized cells                  15,256       24,000   15,344
-Cells added                        902          638      626
+Cells added                        902          638      627
 Start cells moved                  0            1        1
 Start cells removed                0            300      300
-Setup, func, slow corner           +0.249 ns    0 ns     +0.119 ns
-Hold, func                         +0.075 ns    0 ns     +0.075 ns
+Setup, func, slow corner           +0.249 ns    0 ns     +0.227 ns
+Hold, func                         +0.075 ns    0 ns     +0.073 ns
 =================================  ===========  =======  ===========
 
 The release 1.4 column comes from run T18 and its sign-off run. The moved
-start cell is the buffer ``place8051``, which the release's repair stage
+start cell is the buffer ``place8053``, which the release's repair stage
 sizes up for setup and moves by one site. Setup and hold are sign-off's
 worst, hold over all corners.
 

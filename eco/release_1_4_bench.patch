@@ -1,8 +1,14 @@
 diff --git a/tb/dtp_scoreboard.sv b/tb/dtp_scoreboard.sv
-index 04a9973..5bd78e4 100644
+index 04a9973..37705d6 100644
 --- a/tb/dtp_scoreboard.sv
 +++ b/tb/dtp_scoreboard.sv
-@@ -94,6 +94,19 @@ package dtp_scoreboard_pkg;
+@@ -90,10 +90,24 @@ package dtp_scoreboard_pkg;
+ 
+   // Commit load check, in core cycles from the end of the COMMIT data phase.
+   // An hclk reset before LOAD_DROP always drops the load, one after
+-  // LOAD_KEEP never does, and the bench keeps out of the span between.
++  // LOAD_KEEP never does. A reset in the span between may do either, and
++  // the next window start shows which.
    localparam int LOAD_DROP      = 3;
    localparam int LOAD_KEEP      = 6;
  
@@ -22,7 +28,7 @@ index 04a9973..5bd78e4 100644
    typedef struct {
      longint cycle;
      event_t lane;
-@@ -170,6 +183,7 @@ package dtp_scoreboard_pkg;
+@@ -170,14 +184,17 @@ package dtp_scoreboard_pkg;
      real           cycle_time[$];
      real           cycle_rise[$];
      real           hclk_rise[$];
@@ -30,7 +36,9 @@ index 04a9973..5bd78e4 100644
      bit            cycle_window[$];
      port_event_t   events[$];
      read_t         reads[$];
-@@ -178,6 +192,7 @@ package dtp_scoreboard_pkg;
+     stop_request_t stop_requests[$];
+     commit_t       commits[$];
++    bit            near_cut[int];
      reset_t        core_resets[$];
      reset_t        link_resets[$];
      span_t         hclk_idle[$];
@@ -38,7 +46,7 @@ index 04a9973..5bd78e4 100644
      word_t         words[$];
  
      // Results
-@@ -205,6 +220,7 @@ package dtp_scoreboard_pkg;
+@@ -205,6 +222,7 @@ package dtp_scoreboard_pkg;
      longint        alias_pad;
      longint        pad_words[];
      real           pad_last_ns[];
@@ -46,7 +54,7 @@ index 04a9973..5bd78e4 100644
  
      function new(real period);
        core_period = period;
-@@ -389,19 +405,20 @@ package dtp_scoreboard_pkg;
+@@ -389,22 +407,29 @@ package dtp_scoreboard_pkg;
            int definite  = -1;
            int uncertain = 0;
            int latest    = -1;
@@ -59,6 +67,7 @@ index 04a9973..5bd78e4 100644
            end
 +          chosen = latest;
 +          if (uncertain > 0 && definite >= 0 || uncertain > 1) chosen = resolve_commit(e, s, activated, frames);
++          else if (latest >= 0 && near_cut.exists(latest)) chosen = resolve_cut_load(e, s, latest, activated, frames);
            if (latest < 0) begin
              fail($sformatf("epoch %0d STATUS shows a commit taken at sub-frame %0d with none written", e, s));
 -          end else if (uncertain > 0 && definite >= 0 || uncertain > 1) begin
@@ -72,7 +81,15 @@ index 04a9973..5bd78e4 100644
            end
          end else begin
            for (int i = activated + 1; i < commits.size(); i++) begin
-@@ -618,6 +635,34 @@ package dtp_scoreboard_pkg;
++            if (commits[i].commit && near_cut.exists(i) && commits[i].time_ns < frames[s - 1].window_ns) begin
++              $display("COMMIT at %0.1f ns not taken at window %0d, load dropped", commits[i].time_ns, s);
++              commits[i].commit = 0;
++              continue;
++            end
+             if (commits[i].commit && commits[i].time_ns < frames[s - 1].window_ns - COMMIT_MARGIN * core_period) begin
+               fail($sformatf("epoch %0d commit at %0.1f ns not taken at window %0d", e, commits[i].time_ns, s));
+               break;
+@@ -618,6 +643,67 @@ package dtp_scoreboard_pkg;
        end
      endfunction
  
@@ -104,10 +121,60 @@ index 04a9973..5bd78e4 100644
 +      return chosen;
 +    endfunction
 +
++    // A load that an hclk reset nearly cut was either done, so the window
++    // took its copy, or dropped, so the window took the copy pending before
++    // it. The window length tells which, and the reset values are never taken.
++    function int resolve_cut_load(int e, int s, int cut, int activated, subframe_t frames[$]);
++      int length;
++      int earlier = -1;
++
++      if (frames[s - 1].gap_cycle < 0) begin
++        fail($sformatf("epoch %0d window %0d after a load cut by an hclk reset has no end", e, s));
++        return -1;
++      end
++      length = frames[s - 1].gap_cycle - frames[s - 1].window_cycle;
++      for (int i = activated + 1; i < cut; i++) begin
++        if (commits[i].commit) earlier = i;
++      end
++      if (earlier >= 0 && window_cycles(commits[earlier].settings) == window_cycles(commits[cut].settings)) begin
++        fail($sformatf("epoch %0d window %0d, the copy cut by an hclk reset and the pending one give one length",
++                       e, s));
++        return -1;
++      end
++      if (window_cycles(commits[cut].settings) == length) return cut;
++      if (earlier >= 0 && window_cycles(commits[earlier].settings) == length) begin
++        $display("COMMIT at %0.1f ns not taken at window %0d, load dropped", commits[cut].time_ns, s);
++        commits[cut].commit = 0;
++        return earlier;
++      end
++      fail($sformatf("epoch %0d window %0d lasts %0d cycles after a load cut by an hclk reset, %s %0d%s", e, s,
++                     length, "the cut copy gives", window_cycles(commits[cut].settings),
++                     earlier >= 0 ? $sformatf(" and the pending one %0d", window_cycles(commits[earlier].settings))
++                                  : ""));
++      return -1;
++    endfunction
++
      function void check_entries(int wanted);
        longint fewest = -1;
        for (int i = 0; i < 8; i++) begin
-@@ -875,31 +920,72 @@ package dtp_scoreboard_pkg;
+@@ -768,10 +854,13 @@ package dtp_scoreboard_pkg;
+           $display("COMMIT at %0.1f ns, hclk reset %0.1f ns after the offer, load kept", commits[i].time_ns, cut_ns);
+           continue;
+         end
++        if (cut_ns > LOAD_DROP * core_period) begin
++          $display("COMMIT at %0.1f ns, hclk reset %0.1f ns after the offer, load kept or dropped", commits[i].time_ns,
++                   cut_ns);
++          near_cut[i] = 1;
++          continue;
++        end
+         $display("COMMIT at %0.1f ns, hclk reset %0.1f ns after the offer, load dropped", commits[i].time_ns, cut_ns);
+-        if (cut_ns > LOAD_DROP * core_period)
+-          fail($sformatf("hclk reset %0.1f ns after COMMIT at %0.1f ns, too close to resolve", cut_ns,
+-                         commits[i].time_ns));
+         commits[i].commit = 0;
+       end
+     endfunction
+@@ -875,31 +964,72 @@ package dtp_scoreboard_pkg;
      endfunction
  
      // ------------------------------------------------------------------
@@ -200,7 +267,7 @@ index 04a9973..5bd78e4 100644
        end
      endfunction
  
-@@ -921,6 +1007,42 @@ package dtp_scoreboard_pkg;
+@@ -921,6 +1051,42 @@ package dtp_scoreboard_pkg;
        return 0;
      endfunction
  
@@ -243,7 +310,7 @@ index 04a9973..5bd78e4 100644
      // Match one stream sub-frame against sweep c. Words are real until the
      // first replaced word and null after it. Once the link side has seen a
      // core reset, only the word already on the output may still be real.
-@@ -973,6 +1095,9 @@ package dtp_scoreboard_pkg;
+@@ -973,6 +1139,9 @@ package dtp_scoreboard_pkg;
  
        int  word_count = 0;
  
@@ -253,7 +320,7 @@ index 04a9973..5bd78e4 100644
        pad_words   = new[link_resets.size()];
        pad_last_ns = new[link_resets.size()];
        foreach (pad_last_ns[i]) pad_last_ns[i] = -1.0;
-@@ -988,10 +1113,14 @@ package dtp_scoreboard_pkg;
+@@ -988,10 +1157,14 @@ package dtp_scoreboard_pkg;
          string first_reason = "";
          real cut_ns_link = 1.0e30;
  
@@ -270,7 +337,7 @@ index 04a9973..5bd78e4 100644
            pads_since = 0;
            link_index++;
          end
-@@ -1006,7 +1135,7 @@ package dtp_scoreboard_pkg;
+@@ -1006,7 +1179,7 @@ package dtp_scoreboard_pkg;
            end
            if (first_reason == "") first_reason = reason;
            if (strict_stream && next_core_reset(sweeps[c].start_ns) > sweeps[c].cutoff_ns
@@ -279,7 +346,7 @@ index 04a9973..5bd78e4 100644
          end
  
          if (chosen < 0) begin
-@@ -1018,6 +1147,9 @@ package dtp_scoreboard_pkg;
+@@ -1018,6 +1191,9 @@ package dtp_scoreboard_pkg;
          if (count < PIXELS && position + count >= word_count)
            fail($sformatf("stream ends inside sub-frame %0d current %0d words", frame, count));
  
@@ -289,7 +356,7 @@ index 04a9973..5bd78e4 100644
          for (int c = next_sweep; c < chosen; c++) skipped(c, last_epoch, dropped_whole);
          if (sweeps[chosen].epoch == last_epoch) drops_last += drops;
          if (drops > 0 && strict_stream)
-@@ -1056,8 +1188,13 @@ package dtp_scoreboard_pkg;
+@@ -1056,8 +1232,13 @@ package dtp_scoreboard_pkg;
      endfunction
  
      function void skipped(int c, int last_epoch, inout longint dropped_whole);
@@ -305,7 +372,7 @@ index 04a9973..5bd78e4 100644
        if (!sweeps[c].complete || exposed || linked) return;
        if (strict_stream)
          fail($sformatf("sweep %0d.%0d at %0.1f ns missing from the stream", sweeps[c].epoch, sweeps[c].subframe,
-@@ -1078,6 +1215,7 @@ package dtp_scoreboard_pkg;
+@@ -1078,6 +1259,7 @@ package dtp_scoreboard_pkg;
            int  formed;
            if (link_resets[i].assert_ns > last_ns + 20 * core_period || link_resets[i].release_ns < first_ns - 20 * core_period)
              continue;
@@ -314,7 +381,7 @@ index 04a9973..5bd78e4 100644
            if (formed < 0) formed = 0;
            if (formed > PIXELS) formed = PIXELS;
 diff --git a/tb/dtp_top_tb.sv b/tb/dtp_top_tb.sv
-index 7aaa68c..113b248 100644
+index 7aaa68c..1e91ce4 100644
 --- a/tb/dtp_top_tb.sv
 +++ b/tb/dtp_top_tb.sv
 @@ -56,11 +56,17 @@ module dtp_top_tb;
@@ -400,17 +467,20 @@ index 7aaa68c..113b248 100644
    task automatic run_commit();
      logic [31:0] unused;
      bit          error;
-@@ -1276,6 +1292,9 @@ module dtp_top_tb;
+@@ -1276,6 +1292,12 @@ module dtp_top_tb;
        wait_commit_applied();
      end
      wait_subframes(1);
 +
 +    // COMMIT just before a window start
 +    commits_before_window();
++
++    // hclk reset at the end of a load
++    loads_cut_by_hclk_reset();
    endtask
  
    // Error responses and accesses around a core reset (R7)
-@@ -1557,6 +1576,377 @@ module dtp_top_tb;
+@@ -1557,6 +1579,468 @@ module dtp_top_tb;
      read_aliases();
    endtask
  
@@ -723,6 +793,97 @@ index 7aaa68c..113b248 100644
 +  endtask
 +
 +  // ------------------------------------------------------------------
++  // hclk reset at the end of a load
++  // ------------------------------------------------------------------
++
++  localparam int CUT_ROUNDS = 48;
++  localparam int CUT_STEPS  = 24;
++
++  // COMMIT of a copy unlike the reset values, then an hclk reset started 0
++  // to 8 core cycles after the offer reaches the core, in sixths of a cycle
++  // over two passes. Every third round first loads a copy that is still
++  // pending at the reset. The next window must take the new copy or the
++  // pending one, or keep the active one, and never the reset values (R10).
++  task automatic loads_cut_by_hclk_reset();
++    config_t     active  = make_config(320, 1110, 6, 5, 2, 3);
++    int          kept    = 0;
++    int          dropped = 0;
++    logic [31:0] value;
++    bit          error;
++
++    // STATUS read first, because the COMMITs before the last window start
++    // were not paced by it
++    read_register(ADDR_STATUS, value, error);
++    if (!error) status_seen = value[15:0];
++    commit(active);
++    wait_gap_start();
++
++    for (int i = 0; i < CUT_ROUNDS; i++) begin
++      bit          pending = i % 3 == 1;
++      config_t     waiting = make_config(380 + i, 1140 + i % 8, 7, 3 + i % 4, 5, 6 + i % 2);
++      config_t     fresh   = make_config(340 + i, 1120 + i % 8, 3 + i % 3, 9 + i % 6, 1 + i % 3, 2 + i % 4);
++      real         delay   = (i % CUT_STEPS) * core_period / 3.0 + (i / CUT_STEPS) * core_period / 6.0 + 0.137;
++      bit          taken;
++      int          window;
++      string       copy;
++
++      wait_core(200);
++      if (pending) begin
++        commit(waiting, 0);
++        wait_core(60);
++      end
++      write_config(fresh);
++
++      // The offer rises on the hclk edge after the COMMIT data phase and
++      // reaches the core on the second core_clk edge after that
++      hold_bus();
++      write_register(ADDR_COMMIT, 32'h1);
++      @(posedge hclk);
++      repeat (2) @(posedge core_clk);
++      #(delay);
++      hclk_reset_now();
++      repeat (3) @(negedge hclk);
++      hclk_reset_release();
++
++      wait_window_start();
++      window = subframe;
++      wait_core(42);
++      read_register(ADDR_STATUS, value, error);
++      wait_gap_start();
++      taken = !error && value[15:0] == window;
++      if (taken) status_seen = value[15:0];
++
++      if (taken && window_length == fresh.sf_accum) begin
++        copy   = "the new";
++        active = fresh;
++        kept++;
++      end else if (taken && pending && window_length == waiting.sf_accum) begin
++        copy   = "the pending";
++        active = waiting;
++        dropped++;
++      end else if (!taken && !pending && window_length == active.sf_accum) begin
++        copy = "no";
++        dropped++;
++      end else begin
++        string given = taken ? $sformatf("the new copy gives %0d", fresh.sf_accum)
++                             : $sformatf("the active one gives %0d", active.sf_accum);
++        if (pending) given = {given, $sformatf(" and the pending one %0d", waiting.sf_accum)};
++        copy = "an unknown";
++        fail($sformatf("window %0d lasted %0d cycles after an hclk reset %0.2f core cycles after the offer %s, %s",
++                       window, window_length, delay / core_period, "reached the core", given));
++      end
++      if (pending && !taken)
++        fail($sformatf("STATUS %h after the start of window %0d, which did not take the pending copy", value,
++                       window));
++      $display("window %0d took %s copy, hclk reset %0.2f core cycles after the offer reached the core", window,
++               copy, delay / core_period);
++    end
++    $display("loads cut by an hclk reset: %0d kept, %0d dropped", kept, dropped);
++    if (kept == 0 || dropped == 0) fail("hclk resets around the load end never both kept and dropped a load");
++    wait_subframes(1);
++  endtask
++
++  // ------------------------------------------------------------------
 +  // Sweeps with the link held
 +  // ------------------------------------------------------------------
 +
@@ -788,7 +949,7 @@ index 7aaa68c..113b248 100644
    // ------------------------------------------------------------------
    // Run selection and watchdog
    // ------------------------------------------------------------------
-@@ -1585,17 +1975,17 @@ module dtp_top_tb;
+@@ -1585,17 +2069,17 @@ module dtp_top_tb;
        read_sweep_lengths();
      join_none
      case (name)

@@ -58,57 +58,63 @@ that now drove new loads 280 um away (slew 3.09 ns, 174 fF) to
 ``write_gray[9]``, and the release's repair stage brought it only to
 -0.436 ns. The edit was therefore given the repairs that placement and the
 clock tree stage give the rest of the top, with the start cells' masters
-kept. ``flow/dtp_top_1_4.tcl`` then printed the following lines::
+kept. ``flow/dtp_top_1_4.tcl`` as committed then printed the following
+lines::
 
     eco: 54 registers, 412 gates, 109 endpoints rebuilt
     eco: 13 clock leaf buffers added
     eco: 78 fanout buffers added
     eco: 304 dead cells removed
     eco: 610 cells added
-    eco: before repair, setup slow -0.968 ns at placement
+    eco: before repair, setup slow -0.776 ns at placement
     eco: after repair, setup slow +0.615 ns at placement
     eco: 4 start cells given back their masters, setup slow +0.468 ns at placement
-    eco: 625 cells added with the repair
-    eco: 992 nets changed
+    eco: 626 cells added with the repair
+    eco: 993 nets changed
 
 The 304 removed cells are 300 gates and buffers of the old cones and 4
 antenna diodes on their nets. The detailed placer moved only new cells, by
 141 um at most, and the incremental detailed route ended with no
 violation. The edit took 13 minutes.
 
+An earlier build of the same edit, before the averaging that places each
+new buffer by the cells it serves was tidied to skip cells not yet placed,
+added 625 cells and signed off at +0.119 ns. Its repair stage sized up and
+moved the start buffer ``place8051`` where T18's moves ``place8053``, so
+the ``[frozen]`` exception names the buffer of T18, the build that the
+committed scripts make.
+
 4. Repair and sign-off
 ======================
 
 The release's repair stage printed the following lines::
 
-    eco: before shift setup slow +20.112 ns, hold slow +0.150 ns, hold fast +0.049 ns
-    eco: after  shift setup slow +20.112 ns, hold slow +0.150 ns, hold fast +0.050 ns
-    eco: before func  setup slow -0.126 ns, hold slow +0.150 ns, hold fast +0.052 ns
-    eco: after  func  setup slow +0.025 ns, hold slow +0.149 ns, hold fast +0.052 ns
+    eco: before shift setup slow +19.998 ns, hold slow +0.148 ns, hold fast +0.041 ns
+    eco: after  shift setup slow +19.998 ns, hold slow +0.148 ns, hold fast +0.051 ns
+    eco: before func  setup slow +0.037 ns, hold slow +0.148 ns, hold fast +0.051 ns
+    eco: after  func  setup slow +0.094 ns, hold slow +0.148 ns, hold fast +0.051 ns
 
-The shift session added one hold buffer. The func session sized up two
-cells, among them the start buffer ``place8051`` (``sg13g2_buf_1`` to
-``sg13g2_buf_2``), which the repair stage's placer then moved by one site,
-0.48 um. ``[frozen]`` names that buffer as an exception, with its reason.
+The shift session added one hold buffer. The func session sized up the
+start buffer ``place8053`` (``sg13g2_buf_1`` to ``sg13g2_buf_2``), which
+the repair stage's placer then moved by one site, 0.48 um. ``[frozen]``
+names that buffer as an exception, with its reason.
 
-``signoff run signoff/dtp_top_1_4.toml --record`` wrote the level's row of
-``runs/signoff.csv`` and failed only ``frozen`` (the moved buffer, not yet
-listed) and ``goals`` (the bounds, not yet set). With both set in the
-configuration, ``--only frozen,goals`` passed ``frozen`` and the three ECO
-goals::
+``signoff run signoff/dtp_top_1_4.toml`` on T18 gave::
 
-    frozen   placement: frozen.except allows 300 changes
-    frozen   clock_tree: frozen.except allows 67 changes
-    goals    cells_added: 626 (at most 638)
+    SIGNOFF PASS dtp_top_1_4: 32 passed; not applicable: rebuilt, faults
+    goals    cells_added: 627 (at most 638)
     goals    cells_moved: 1 (at most 1)
     goals    cells_removed: 300 (at most 300)
 
-The full run's other 29 checks passed, among them ``equiv`` (every
-register, output and macro input proved equal to the resynthesized
-netlist), ``crossings``, ``structure``, ``drc`` and ``lvs``. The three
-goals of the limits that need the bench and the die area cannot be judged
-in an ``--only`` run, so the verdict of the level is that of the release
-run (Release 1.4).
+Among the 32 checks are ``equiv`` (every register, output and macro input
+proved equal to the resynthesized netlist), ``frozen``, ``crossings``,
+``structure``, ``drc``, ``lvs`` and ``record``, the last against the row
+that the earlier build wrote with ``--record``. The row was then renewed
+from T18 with ``--record --only slack,routing,power``. ``cells_resized`` is 1 and
+``nets_rerouted`` 1,565. The partition, the top of release 1.2 and the
+counter clear level passed sign-off in the same build folder (30, 31 and
+32 checks). ``make e14-checks`` passed every project check on T18's
+netlists and parasitics with its bad cases.
 
 5. Before and after
 ===================
@@ -120,23 +126,29 @@ sign-off's unless a project check is named.
 ===============================  ======================  ======================  ===================
 Figure                           T17 (release 1.3)       T18 (release 1.4)       Source
 ===============================  ======================  ======================  ===================
-Setup, worst, sign-off           +0.249 ns               +0.119 ns               slack
-Hold, worst, sign-off            +0.075 ns               +0.075 ns               slack
-Setup, func slow, flat           +0.397 ns               +0.367 ns               flat-timing
-Hold, flat, worst                +0.039 ns (shift fast)  +0.036 ns (shift fast)  flat-timing
+Setup, worst, sign-off           +0.249 ns               +0.227 ns               slack
+Hold, worst, sign-off            +0.075 ns               +0.073 ns               slack
+Setup, func slow, flat           +0.397 ns               +0.372 ns               flat-timing
+Hold, flat, worst                +0.039 ns (shift fast)  +0.039 ns (shift fast)  flat-timing
+Removal, flat, worst             +0.129 ns               +0.127 ns               flat-timing
+core_clk insertion, flat, slow   3.024 ns                3.026 ns                clock-insertion
+core_clk skew, flat, slow        0.370 ns                0.370 ns                clock-insertion
 Synthesized cells                15,256                  15,344                  size
-Cell area                        554,058 um2             560,730 um2             size
-Wire length                      2,216,916 um            2,276,900 um            routing
+Cells after routing, no fill     23,649                  23,993                  final database
+Cell area                        554,058 um2             560,728 um2             size
+Wire length                      2,216,916 um            2,271,295 um            routing
 Power on the workload            115.3 mW                115.8 mW                power
+Scan flops, all chains           10,767                  10,821                  scan-shift
 ===============================  ======================  ======================  ===================
 
 6. Not run or left open
 =======================
 
 The kit's stricter antenna deck and density rules were not run on T18's
-GDS. The edit's structural matching reuses little start logic, so the
-release carries 412 new gates where a hand edit of the changed terms
-would have added tens, and 300 start cells go. The floorplan is that of
-release 1.2, so the channel between the partition rows stays 41.58 um
-wide, 1.58 um over the 40 um limit for a plain channel, and is listed in
-``signoff/pending`` under the top's floorplan check.
+GDS. The edit's structural matching reuses little start logic, because
+ABC restructures logic that the RTL did not change, so the release carries
+412 new gates where a hand edit of the changed terms would have added
+tens, and 300 start cells go. The floorplan is that of release 1.2, so the
+channel between the partition rows stays 41.58 um wide, 1.58 um over the
+40 um limit for a plain channel, and is listed in ``signoff/pending``
+under the top's floorplan check.

@@ -35,14 +35,14 @@ dtp_top_1_4,core_area_um2,5.85913e+06
 dtp_top_1_4,die_area_um2,6.07041e+06
 dtp_top_1_4,excepted_endpoints,1886
 dtp_top_1_4,exceptions,6
-dtp_top_1_4,hold_slack_ns,0.074784
+dtp_top_1_4,hold_slack_ns,0.072596
 dtp_top_1_4,max_delays_ns,8
 dtp_top_1_4,period_ns,8.695
-dtp_top_1_4,power_mw,115.822
-dtp_top_1_4,setup_slack_ns,0.119196
+dtp_top_1_4,power_mw,115.812
+dtp_top_1_4,setup_slack_ns,0.227018
 dtp_top_1_4,synth_cells,15344
 dtp_top_1_4,timed_endpoints,24961
-dtp_top_1_4,wire_length_um,2.27691e+06
+dtp_top_1_4,wire_length_um,2.2713e+06
 dtp_top_counter_clear,bench_events_per_cycle,4
 dtp_top_counter_clear,bench_sweep_cycles,1073
 dtp_top_counter_clear,cell_area_um2,554058

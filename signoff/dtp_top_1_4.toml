@@ -22,7 +22,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The new registers and clock leaf buffers, the buffer that the repair
 # stage sizes up and moves, then the 300 start cells that lost every load
 # with the old cones, as the edit's log lists them (eco: removed)
-except = ["u_regs.load_*", "u_collector.position*10*", "eco_clock*", "place8051",
+except = ["u_regs.load_*", "u_collector.position*10*", "eco_clock*", "place8053",
           "_11508_", "_11510_", "_11511_", "_11512_", "_11513_", "_11514_", "_11515_", "_11516_", "_11517_",
           "_11518_", "_11519_", "_11520_", "_11522_", "_11523_", "_11524_", "_11525_", "_11526_", "_11527_",
           "_11528_", "_11529_", "_11530_", "_11531_", "_11532_", "_11533_", "_11534_", "_11535_", "_11536_",
@@ -57,7 +57,7 @@ except = ["u_regs.load_*", "u_collector.position*10*", "eco_clock*", "place8051"
           "_17576_", "place7866", "place8068", "place8220", "place8221", "place8222", "place8223",
           "place8224", "place8275", "place8703", "place8704", "place8705", "place8706", "place8707",
           "place8708", "place8709", "place8710", "place8711", "place8712", "place8713", "wire9587"]
-reason = "the load registers of the pending copy and bit 10 of the collector's word position are new, each beside the register that reads it and on a new leaf buffer of that register's branch. The release's repair stage sizes the start buffer place8051 up from sg13g2_buf_1 to sg13g2_buf_2 for setup, and the detailed placer moves it by one site (0.48 um). Every other start cell keeps its place or, where the rebuilt cones left it without a load, is removed. Only the patch's gates, buffers, tie cells, diodes and fill are added."
+reason = "the load registers of the pending copy and bit 10 of the collector's word position are new, each beside the register that reads it and on a new leaf buffer of that register's branch. The release's repair stage sizes the start buffer place8053 up from sg13g2_buf_1 to sg13g2_buf_2 for setup, and the detailed placer moves it by one site (0.48 um). Every other start cell keeps its place or, where the rebuilt cones left it without a load, is removed. Only the patch's gates, buffers, tie cells, diodes and fill are added."
 
 [files]
 synth = "$build/dtp_top_1_4/synth.v"
@@ -219,8 +219,8 @@ reason = "each domain's reset reaches the other domains only as a reset request,
 # ECO targets
 # ------------------------------------------------------------------
 
-# The edit adds 625 cells (specification, section 15.2). The release's
-# repair stage may add hold and setup buffers on top, for which 13 more, 2%
+# The edit adds 626 cells (specification, section 15.2). The release's
+# repair stage may add hold and setup buffers on top, for which 12 more, 2%
 # of the edit, are allowed. Only the buffer that the repair stage sizes
 # up may move, and the 300 cells of the old cones that lost every load are
 # the only ones removed.

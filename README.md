@@ -198,35 +198,36 @@ netlists, and the release runs R8 and R10 rebuilt it (Release 1.3, section 2).
 Slack and clock figures are sign-off's, on extracted parasitics, unless a
 project check is named.
 
-| Target | Specification | Release 1.0 (R4) | Release 1.1 (R6) | Release 1.3 (T17, R10) | Run |
-|---|---|---|---|---|---|
-| Throughput | 4.0 events per cycle sustained | 4.0 | 4.0 | 4.0 | bench workload, both levels |
-| Sweep of a quadrant | at most 1,100 cycles | 1,073 | 1,073 | 1,073 | bench workload |
-| Setup, func, slow corner | no negative slack | partition +0.700 ns, top +0.211 ns, flat +0.482 ns | partition +0.700 ns, top +0.260 ns, flat +0.482 ns | partition +0.700 ns, top +0.249 ns, flat +0.397 ns | Q10, T16 and T17, flat-timing |
-| Hold, func and shift, all corners | no negative slack | partition +0.086 ns, top +0.070 ns, flat +0.061 ns | partition +0.086 ns, top +0.075 ns, flat +0.042 ns | partition +0.086 ns, top +0.075 ns, flat +0.039 ns | Q10, T16 and T17, flat-timing |
-| Recovery and removal | met at every corner | met, flat removal +0.097 ns at worst | met, flat removal +0.116 ns at worst | met, flat removal +0.129 ns at worst | T16 and T17, flat-timing |
-| Queue entry gate enables | no negative slack, every corner | none | setup +1.578 ns, hold +0.305 ns | setup +1.546 ns, hold +0.305 ns | T16 and T17, entry-gate-slack and eco-entry-gate-slack |
-| core_clk insertion, flat | at most 5.1 ns | 2.919 ns slow, 1.292 ns fast | 3.017 ns slow, 1.302 ns fast | 3.024 ns slow, 1.305 ns fast | T16 and T17, clock-insertion |
-| core_clk skew, flat | at most 0.8 ns | 0.252 ns slow, 0.107 ns fast | 0.373 ns slow, 0.138 ns fast | 0.370 ns slow, 0.138 ns fast | T16 and T17, clock-insertion |
-| Entry flops against the top's other flops, flat | within 0.1 ns | -0.012 ns slow (no gates) | +0.077 ns slow, +0.036 ns fast | +0.075 ns slow, +0.034 ns fast | T16 and T17, clock-insertion |
-| Static IR drop | at most 3% (2.0% partition, 1.0% top) | 0.08% partition, 0.07% top | 0.08% partition, 0.085% top | 0.08% partition, 0.085% top | Q10, T16 and T17 |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met at both levels | met at both levels | met at both levels | Q10, T16 and T17 |
-| Partition utilization | 52% | 52.2% | 52.2% | 52.2% | Q10, quad-utilization |
-| Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T16 and T17 |
-| DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | Q10, T16 and T17 |
-| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220, 6 over 200 | worst 214.9, no gate over 220, 10 over 200 | worst 214.9, no gate over 220, the same 10 gates over 200 as T16 | R4, R6 and T17, antenna-strict |
-| Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches | 41,174 cycles, every word matches | 41,174 cycles, every word matches | T16 and T17, stops-netlist |
-| Top cells, synthesized | at least 2,000 fewer than 17,364 | 17,364 | 14,552 | 15,256 | T16 and T17 |
-| Top cells after routing | fewer than 26,213 | 26,213 | 22,729 | 23,649 | T16 and T17 |
-| Top cell area after routing | none | 601,191 um2 | 545,089 um2 | 554,058 um2 | T16 and T17 |
-| Power on the workload | below 127.4 mW | 127.4 mW | 115.3 mW | 115.3 mW | T16 and T17, sign-off power |
-| Top logic and clock power | none | 45.5 mW, clock 17.5 mW | 33.4 mW, clock 10.7 mW | 33.4 mW, clock 10.7 mW | T16 and T17, sign-off power |
-| Top wire length | none | 2,000,476 um | 2,167,619 um | 2,216,916 um | T16 and T17 |
-| Placed cells of both levels | about 64,000 | 58,937 | 55,453 | 56,373 | Q10, T16 and T17 |
-| Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | Q10 |
-| Top cells | about 12,000, planned size corrected to 14,552 | 17,364 synthesized | 14,552 synthesized | 15,256 synthesized | T16 and T17 |
-| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | equal, 2,447 rows (R10, commit 29675d9) | R6, R7 and R10, handoff-interface |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | PASS at all three levels in one `make signoff` (R10) and at the release bars | Q10, T16 and T17, release runs R4, R6, R7 and R10 |
+| Target | Specification | Release 1.0 (R4) | Release 1.1 (R6) | Release 1.3 (T17, R10) | Release 1.4 (T18) | Run |
+|---|---|---|---|---| --- |---|
+| Throughput | 4.0 events per cycle sustained | 4.0 | 4.0 | 4.0 | 4.0 | bench workload, both levels |
+| Sweep of a quadrant | at most 1,100 cycles | 1,073 | 1,073 | 1,073 | 1,073 | bench workload |
+| Setup, func, slow corner | no negative slack | partition +0.700 ns, top +0.211 ns, flat +0.482 ns | partition +0.700 ns, top +0.260 ns, flat +0.482 ns | partition +0.700 ns, top +0.249 ns, flat +0.397 ns | partition +0.700 ns, top +0.227 ns, flat +0.372 ns | Q10, T16 and T17, flat-timing |
+| Hold, func and shift, all corners | no negative slack | partition +0.086 ns, top +0.070 ns, flat +0.061 ns | partition +0.086 ns, top +0.075 ns, flat +0.042 ns | partition +0.086 ns, top +0.075 ns, flat +0.039 ns | partition +0.086 ns, top +0.073 ns, flat +0.039 ns | Q10, T16 and T17, flat-timing |
+| Recovery and removal | met at every corner | met, flat removal +0.097 ns at worst | met, flat removal +0.116 ns at worst | met, flat removal +0.129 ns at worst | met, flat removal +0.127 ns at worst | T16 and T17, flat-timing |
+| Queue entry gate enables | no negative slack, every corner | none | setup +1.578 ns, hold +0.305 ns | setup +1.546 ns, hold +0.305 ns | ENTRY | T16 and T17, entry-gate-slack and eco-entry-gate-slack |
+| core_clk insertion, flat | at most 5.1 ns | 2.919 ns slow, 1.292 ns fast | 3.017 ns slow, 1.302 ns fast | 3.024 ns slow, 1.305 ns fast | 3.026 ns slow, 1.306 ns fast | T16 and T17, clock-insertion |
+| core_clk skew, flat | at most 0.8 ns | 0.252 ns slow, 0.107 ns fast | 0.373 ns slow, 0.138 ns fast | 0.370 ns slow, 0.138 ns fast | 0.370 ns slow, 0.138 ns fast | T16 and T17, clock-insertion |
+| Entry flops against the top's other flops, flat | within 0.1 ns | -0.012 ns slow (no gates) | +0.077 ns slow, +0.036 ns fast | +0.075 ns slow, +0.034 ns fast | +0.072 ns slow, +0.033 ns fast | T16 and T17, clock-insertion |
+| Static IR drop | at most 3% (2.0% partition, 1.0% top) | 0.08% partition, 0.07% top | 0.08% partition, 0.085% top | 0.08% partition, 0.085% top | 0.08% partition, 0.085% top | Q10, T16 and T17 |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met at both levels | met at both levels | met at both levels | met at both levels | Q10, T16 and T17 |
+| Partition utilization | 52% | 52.2% | 52.2% | 52.2% | 52.2% | Q10, quad-utilization |
+| Channel between the partition rows | at most 40 um, as every plain channel | 41.58 um, over the limit | 41.58 um, over the limit | 41.58 um, over the limit | 41.58 um, over the limit, listed in signoff/pending | T11, T16 and T18, top-check |
+| Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T16 and T17 |
+| DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | Q10, T16 and T17 |
+| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220, 6 over 200 | worst 214.9, no gate over 220, 10 over 200 | worst 214.9, no gate over 220, the same 10 gates over 200 as T16 | not run | R4, R6 and T17, antenna-strict |
+| Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches | 41,174 cycles, every word matches | 41,174 cycles, every word matches | 41,174 cycles, every word matches | T16 and T17, stops-netlist |
+| Top cells, synthesized | at least 2,000 fewer than 17,364 | 17,364 | 14,552 | 15,256 | 15,344 | T16 and T17 |
+| Top cells after routing | fewer than 26,213 | 26,213 | 22,729 | 23,649 | 23,993 | T16 and T17 |
+| Top cell area after routing | none | 601,191 um2 | 545,089 um2 | 554,058 um2 | 560,728 um2 | T16 and T17 |
+| Power on the workload | below 127.4 mW | 127.4 mW | 115.3 mW | 115.3 mW | 115.8 mW | T16 and T17, sign-off power |
+| Top logic and clock power | none | 45.5 mW, clock 17.5 mW | 33.4 mW, clock 10.7 mW | 33.4 mW, clock 10.7 mW | 34.0 mW, clock 10.9 mW | T16 and T17, sign-off power |
+| Top wire length | none | 2,000,476 um | 2,167,619 um | 2,216,916 um | 2,271,295 um | T16 and T17 |
+| Placed cells of both levels | about 64,000 | 58,937 | 55,453 | 56,373 | 56,717 | Q10, T16 and T17 |
+| Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | Q10 |
+| Top cells | about 12,000, planned size corrected to 14,552 | 17,364 synthesized | 14,552 synthesized | 15,256 synthesized | 15,344 synthesized | T16 and T17 |
+| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | equal, 2,447 rows (R10, commit 29675d9) | HANDOFF | R6, R7 and R10, handoff-interface |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | PASS at all three levels in one `make signoff` (R10) and at the release bars | PASS at all four levels in one build folder (T18); release run not yet made | Q10, T16 and T17, release runs R4, R6, R7 and R10 |
 
 Power is taken at the typical corner on the workload run's activity, with
 each partition counted at the 20.0 mW of its own run. The top's own logic
@@ -235,11 +236,13 @@ and clock power is sign-off's total less the partitions and SRAMs
 
 ## Status
 
-RTL freeze was declared at commit `9a4dc9b`. Since then one RTL change was
-made, the queue entry gates of release 1.1, with its reason from the cell
-count record (Cell counts at the first synthesis, section 3) and review row
-R14, and with the specification and its review first (review rows G1 to
-G5).
+RTL freeze was declared at commit `9a4dc9b`. Since then one change was made
+to the RTL itself, the queue entry gates of release 1.1, with its reason
+from the cell count record (Cell counts at the first synthesis, section 3)
+and review row R14, and with the specification and its review first
+(review rows G1 to G5). Releases 1.3 and 1.4 change the locked RTL only by
+the patches in `eco/`. The reason for release 1.4's patch is the three
+testbench runs that fail on the release 1.3 RTL (`make repairs-bad`).
 
 Closed: specification, interface and integration notes, reference model and
 testbench (eleven runs, all passing on RTL and on the netlists of both levels),
@@ -252,7 +255,12 @@ shift-mode clock balance, port buffers, the FIFO SRAM pins, hold on
 extracted parasitics, flat timing on joined parasitics at the slow, typical
 and fast corners, the kit's stricter antenna deck, the hand-off set (`make
 handoff`) with its interface held to release 1.0's, and releases 1.0,
-1.1, 1.2 and 1.3. Release 1.3's counter read and clear is specified
+1.1, 1.2 and 1.3. Release 1.4's three repairs are specified (specification,
+sections 5.2, 6.2, 7.3 and 15; interface, sections 3.1 and 4), tested by
+three extended runs that fail on the release 1.3 RTL and pass on the
+repaired RTL and the ECO netlists, built as a scripted ECO on the routed
+counter clear top and signed off as the level `dtp_top_1_4` (T18), with
+every project check passing on its netlists. Release 1.3's counter read and clear is specified
 (specification, section 14; interface, sections 3.2 and 4; integration
 notes, section 4), reviewed (Design review record, section 7, rows C0 to
 C10 and E1 to E5), built as a scripted ECO on the routed top and signed
@@ -268,7 +276,10 @@ why no sweep reaches the sweep counter's limit (dtp_top 6, dtp_quad 99).
 The top's planned size is corrected to its synthesized count of 14,552
 cells (specification, section 9.9; review row R14).
 
-Open: in R10, four mutants of the top (three where sign-off sets control
+Open: the channel between the partition rows is 41.58 um, over the 40 um
+limit for a plain channel, and stays so until a new top layout (listed in
+`signoff/pending`). Release 1.4 has no release run from a clean checkout
+yet (Status of release 1.4). In R10, four mutants of the top (three where sign-off sets control
 mutant 110 aside), three of the ECO level and two of the partition survive
 at the normal draw, and four, three and three at the release bars,
 although the `mutants` check passes its bars at every level. None is
