@@ -1386,7 +1386,10 @@ core-domain register kind and ``PAD_WORDS`` in the first hclk cycle after
 core and link resets of 1 to 8 ns and of two core cycles, at the restart of
 a stopped hclk after longer resets, and while a short reset meets the
 read. commit offers a second copy 4 to 6 core cycles before a window start
-with a valid copy pending, and cuts such a load with an hclk reset.
+with a valid copy pending, cuts such a load with an hclk reset, and steps
+an hclk reset over the end of a load in 48 rounds, from 0 to 7.85 core
+cycles after the offer reaches the core, where either the new copy or the
+earlier one must become active and never the reset values.
 link_reset lets a whole sweep pass in a link reset, released 1 to 8 us
 before the next sweep start from ``CTRL.LINK_RESET`` or the pin, and
 makes a core reset with ``link_clk`` stopped. Each of the three runs fails

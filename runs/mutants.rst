@@ -357,3 +357,38 @@ the mutant as a survivor, and the change between R7 and R8 at the top,
 on byte-identical RTL, bench and layout, was not traced further. R10's
 normal draw of the top ran with only the partition's release run beside
 it. Either way the bars pass, and the mutant's reason stands (section 5).
+
+8. Release 1.4
+==============
+
+Release 1.4 is a functional ECO on the counter clear top, checked as its
+own sign-off level, ``dtp_top_1_4``, on the RTL and bench with both sets of
+patches. Sign-off draws its mutants from that RTL, so they are numbered
+anew. The counts on T18 are given in the following table, the first run
+with the bench of commit ``8b54e38`` and the second with that of commit
+``d4fed82``.
+
+=========================  ==============  ==============
+Draw                       Bench 8b54e38   Bench d4fed82
+=========================  ==============  ==============
+All modules, normal        28 of 30        28 of 30
+Control logic, normal      18 of 20        19 of 20
+=========================  ==============  ==============
+
+The first run kept control mutant 105 alive, ``load_capture`` stuck at 1
+in the logic of ``load_lock_thresh`` (rtl/dtp_regs.sv:601). The load
+registers then sample the committed copy in every cycle. In zero-delay
+simulation that differs from the design only when hresetn falls within the
+core cycle before the load is done, since the committed copy is held while
+the offer is up. The commit run now steps an hclk reset over the end of a
+load in 48 rounds, with every field away from its reset value, and the
+mutant ends it with a stream word that the committed lock threshold gives
+and the reset value does not. The same stuck-at on every load register
+ends it on the window length.
+
+The three survivors are those of release 1.3 under new numbers, each with
+its reason from section 5: 8 (all), ``u_quad3.u_ctrl.gap_count[9]`` stuck
+at 0; 14 (all), the clock of entry 95's gate inverted; 99 (control),
+``u_quad2.u_tracker.fetched_valid`` never reset. Lines covered are 99.8%
+and branches 99.7%, with the transfer state machine's default item still
+uncovered. The release bars of this level were not run.

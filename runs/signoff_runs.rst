@@ -32,6 +32,8 @@ R7    293fd4e  Q10, T16          1 h 39 min  SIGNOFF PASS, 30  SIGNOFF PASS, 31 
 R8    7df6ddf  Q10, T16, T17     not taken   SIGNOFF PASS, 30  SIGNOFF PASS, 31  SIGNOFF FAIL, 18
 R9    379ceb0  Q10, T16          stopped     no verdict        no verdict        no verdict
 R10   29675d9  Q10, T16, T17     4 h 47 min  SIGNOFF PASS, 30  SIGNOFF PASS, 31  SIGNOFF PASS, 32
+R11   d4fed82  Q10, T16, T17,    running     see below         see below         see below
+               T18
 ====  =======  ================  ==========  ================  ================  =====================
 
 R6 is the release run of release 1.1, with 8 threads for the top's detailed
@@ -387,3 +389,8 @@ project's checks, in 53 min. Both levels passed sign-off, and the
 partition's mutant check, with the extra bench counted, caught 30 of 30 and
 18 of 20 (29 of 30 by the top's bench alone). Every project check and bad
 case passed, with the same lines as R4.
+
+R11 is the release run of release 1.4, which also builds and signs off
+the release 1.4 ECO, ``dtp_top_1_4``, on the counter clear top. It was
+started at 19:18 and had not ended when this table was last written, so
+none of its verdicts is recorded here yet.

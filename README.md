@@ -64,16 +64,20 @@ bit, and removes 300 cells of the old cones. The partition, its views, the
 top's outline, ports, pins and clock tree are those of release 1.3, with
 the new registers on 13 new leaf buffers.
 
-Run T18 built the ECO in one build folder. Sign-off of the level
-`dtp_top_1_4` passed every check but the three goals that an `--only` run
-cannot judge (run record, section 4), with setup +0.119 ns and hold
-+0.075 ns, and flat timing on the ECO netlists gave +0.367 ns setup and
-+0.036 ns hold. The partition, the top of release 1.2 and the counter
-clear level passed sign-off again in the same build folder. The testbench
-extends the core_reset, commit and link_reset runs, each of which fails on
-the release 1.3 RTL (`make repairs-bad`), and every run of the release 1.3
-testbench passes on the repaired RTL. The record of the ECO is
-[runs/dtp_top_1_4.rst](runs/dtp_top_1_4.rst).
+Run T18 built the ECO in one build folder, on the counter clear top
+rebuilt there from an empty folder. `signoff run signoff/dtp_top_1_4.toml`
+gave SIGNOFF PASS with 32 checks, among them equivalence with the
+resynthesized RTL, `[frozen]` against the counter clear top, DRC and LVS,
+with setup +0.227 ns and hold +0.073 ns. Flat timing on the ECO netlists
+gave +0.372 ns setup and +0.039 ns hold, and `make e14-checks` passed all
+15 of its checks and bad cases. The partition, the top of release 1.2 and
+the counter clear level passed sign-off again in the same build folder
+(30, 31 and 32 checks). The testbench extends the core_reset, commit and
+link_reset runs, each of which fails on the release 1.3 RTL (`make
+repairs-bad`), and every run of the release 1.3 testbench passes on the
+repaired RTL and on the ECO netlists. The record of the ECO is
+[runs/dtp_top_1_4.rst](runs/dtp_top_1_4.rst). No release run from a clean
+checkout has finished for release 1.4 (Sign-off runs made by make signoff).
 
 The channel between the partition rows is 41.58 um wide, 1.58 um over the
 requirements' limit of 40 um for a plain channel, because the floorplan of
@@ -162,14 +166,21 @@ changing only an SRAM's pins or unused reads is redrawn, but the top's
 control mutant 110 was set aside in some runs and not in others
 (Surviving mutants of releases 1.0 to 1.3, section 7).
 
-| Level and draw | Bars | Release 1.1 (R6) | Release 1.2 (R7) | Release 1.3 (R10) |
-|---|---|---|---|---|
-| dtp_quad, normal | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
-| dtp_quad, release bars | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| dtp_top, normal | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 |
-| dtp_top, release bars | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| dtp_top_counter_clear, normal | 26 of 30, 14 of 20 | - | - | 28 of 30, 19 of 20 |
-| dtp_top_counter_clear, release bars | 26 of 30, 14 of 20 | - | - | 28 of 30, 19 of 20 |
+| Level and draw | Bars | Release 1.1 (R6) | Release 1.2 (R7) | Release 1.3 (R10) | Release 1.4 (T18 build) |
+|---|---|---|---|---|---|
+| dtp_quad, normal | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| dtp_quad, release bars | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | not run |
+| dtp_top, normal | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 |
+| dtp_top, release bars | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | not run |
+| dtp_top_counter_clear, normal | 26 of 30, 14 of 20 | - | - | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| dtp_top_counter_clear, release bars | 26 of 30, 14 of 20 | - | - | 28 of 30, 19 of 20 | not run |
+| dtp_top_1_4, normal | 26 of 30, 14 of 20 | - | - | - | 28 of 30, 19 of 20 |
+| dtp_top_1_4, release bars | 26 of 30, 14 of 20 | - | - | - | not run |
+
+The release 1.4 column comes from the sign-off runs of this build folder
+(T18), and for `dtp_top_1_4` from the run with the bench of commit
+`d4fed82` (Surviving mutants, section 8). There the top's normal draw set
+mutant 110 aside again.
 
 In R8 and R10 the top's normal draw counted control mutant 110 (the
 bank's read enable stuck at 1) as a survivor, where R6 and R7 had set it
@@ -195,6 +206,9 @@ byte and gave the same figures, so the release 1.1 column also stands for
 release 1.2. The release 1.3 column comes from the ECO run T17 on T16's
 database, with its sign-off run and the project's checks on the ECO
 netlists, and the release runs R8 and R10 rebuilt it (Release 1.3, section 2).
+The release 1.4 column comes from the ECO run T18 on the counter clear top,
+rebuilt in the same build folder, with its sign-off run and the project's
+checks on its netlists, at commit `d4fed82`.
 Slack and clock figures are sign-off's, on extracted parasitics, unless a
 project check is named.
 
@@ -205,7 +219,7 @@ project check is named.
 | Setup, func, slow corner | no negative slack | partition +0.700 ns, top +0.211 ns, flat +0.482 ns | partition +0.700 ns, top +0.260 ns, flat +0.482 ns | partition +0.700 ns, top +0.249 ns, flat +0.397 ns | partition +0.700 ns, top +0.227 ns, flat +0.372 ns | Q10, T16 and T17, flat-timing |
 | Hold, func and shift, all corners | no negative slack | partition +0.086 ns, top +0.070 ns, flat +0.061 ns | partition +0.086 ns, top +0.075 ns, flat +0.042 ns | partition +0.086 ns, top +0.075 ns, flat +0.039 ns | partition +0.086 ns, top +0.073 ns, flat +0.039 ns | Q10, T16 and T17, flat-timing |
 | Recovery and removal | met at every corner | met, flat removal +0.097 ns at worst | met, flat removal +0.116 ns at worst | met, flat removal +0.129 ns at worst | met, flat removal +0.127 ns at worst | T16 and T17, flat-timing |
-| Queue entry gate enables | no negative slack, every corner | none | setup +1.578 ns, hold +0.305 ns | setup +1.546 ns, hold +0.305 ns | ENTRY | T16 and T17, entry-gate-slack and eco-entry-gate-slack |
+| Queue entry gate enables | no negative slack, every corner | none | setup +1.578 ns, hold +0.305 ns | setup +1.546 ns, hold +0.305 ns | setup +1.544 ns, hold +0.305 ns | T16, T17 and T18, entry-gate-slack, eco-entry-gate-slack and e14-entry-gate-slack |
 | core_clk insertion, flat | at most 5.1 ns | 2.919 ns slow, 1.292 ns fast | 3.017 ns slow, 1.302 ns fast | 3.024 ns slow, 1.305 ns fast | 3.026 ns slow, 1.306 ns fast | T16 and T17, clock-insertion |
 | core_clk skew, flat | at most 0.8 ns | 0.252 ns slow, 0.107 ns fast | 0.373 ns slow, 0.138 ns fast | 0.370 ns slow, 0.138 ns fast | 0.370 ns slow, 0.138 ns fast | T16 and T17, clock-insertion |
 | Entry flops against the top's other flops, flat | within 0.1 ns | -0.012 ns slow (no gates) | +0.077 ns slow, +0.036 ns fast | +0.075 ns slow, +0.034 ns fast | +0.072 ns slow, +0.033 ns fast | T16 and T17, clock-insertion |
@@ -226,7 +240,7 @@ project check is named.
 | Placed cells of both levels | about 64,000 | 58,937 | 55,453 | 56,373 | 56,717 | Q10, T16 and T17 |
 | Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | Q10 |
 | Top cells | about 12,000, planned size corrected to 14,552 | 17,364 synthesized | 14,552 synthesized | 15,256 synthesized | 15,344 synthesized | T16 and T17 |
-| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | equal, 2,447 rows (R10, commit 29675d9) | HANDOFF | R6, R7 and R10, handoff-interface |
+| Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | equal, 2,447 rows (R10, commit 29675d9) | equal, 2,447 rows (T18, handoff-set) | R6, R7, R10 and T18, handoff-interface |
 | Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | PASS at all three levels in one `make signoff` (R10) and at the release bars | PASS at all four levels in one build folder (T18); release run not yet made | Q10, T16 and T17, release runs R4, R6, R7 and R10 |
 
 Power is taken at the typical corner on the workload run's activity, with
