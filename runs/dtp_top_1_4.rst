@@ -141,11 +141,20 @@ Power on the workload            115.3 mW                115.8 mW               
 Scan flops, all chains           10,767                  10,821                  scan-shift
 ===============================  ======================  ======================  ===================
 
-6. Not run or left open
-=======================
+6. Decks and what was left open
+===============================
 
-The kit's stricter antenna deck and density rules were not run on T18's
-GDS. The edit's structural matching reuses little start logic, because
+``make antenna-strict`` with ``DECK_LEVELS=dtp_top``, the ECO's GDS
+(``DECK_GDS_dtp_top=build/dtp_top_1_4/dtp_top.gds``) and
+``CHECKS=build/checks_1_4`` gave::
+
+    PASS antenna strict dtp_top: no gate over 220, 10 between 200 and 220, worst ratio 214.9
+
+as on T17. ``make density`` with the same settings (4 threads, 651 s) ends
+as on T17, with the same 13 minimum-density rules missed and none moved
+by more than 0.07 point (AFil.g 33.37%, M1.j 27.74%, M2.j 22.18%, M3.j
+25.93%, M4.j 23.68%, M5.j 10.66%, TM1.c 11.39%, TM2.c 19.18%). Metal fill
+is left to the chip. The edit's structural matching reuses little start logic, because
 ABC restructures logic that the RTL did not change, so the release carries
 412 new gates where a hand edit of the changed terms would have added
 tens, and 300 start cells go. The floorplan is that of release 1.2, so the

@@ -392,5 +392,8 @@ case passed, with the same lines as R4.
 
 R11 is the release run of release 1.4, which also builds and signs off
 the release 1.4 ECO, ``dtp_top_1_4``, on the counter clear top. It was
-started at 19:18 and had not ended when this table was last written, so
-none of its verdicts is recorded here yet.
+started at 19:18 and built all four databases to GDS by 20:13. Its final
+DEF, netlist and database of ``dtp_top_1_4``, the final DEF of the other
+three levels and the resynthesized netlist are byte-identical to those of
+T18. Its sign-off runs and checks had not ended when this table was last
+written, so none of its verdicts is recorded here yet.

@@ -229,7 +229,7 @@ project check is named.
 | Channel between the partition rows | at most 40 um, as every plain channel | 41.58 um, over the limit | 41.58 um, over the limit | 41.58 um, over the limit | 41.58 um, over the limit, listed in signoff/pending | T11, T16 and T18, top-check |
 | Die area | partition at most 975,000 um2, top at most 6,071,000 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | 974,529 um2 and 6,070,411 um2 | Q10, T16 and T17 |
 | DRC, LVS, antenna | clean | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | 0 markers, LVS pass, no antenna fault | Q10, T16 and T17 |
-| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220, 6 over 200 | worst 214.9, no gate over 220, 10 over 200 | worst 214.9, no gate over 220, the same 10 gates over 200 as T16 | not run | R4, R6 and T17, antenna-strict |
+| Kit's stricter antenna deck | ratio 200, up to 220 may stand | worst 214.9, no gate over 220, 6 over 200 | worst 214.9, no gate over 220, 10 over 200 | worst 214.9, no gate over 220, the same 10 gates over 200 as T16 | worst 214.9, no gate over 220, 10 over 200 | R4, R6, T17 and T18, antenna-strict |
 | Stop and restart run on netlists | under 50,000 cycles, bit for bit | 41,174 cycles, every word matches | 41,174 cycles, every word matches | 41,174 cycles, every word matches | 41,174 cycles, every word matches | T16 and T17, stops-netlist |
 | Top cells, synthesized | at least 2,000 fewer than 17,364 | 17,364 | 14,552 | 15,256 | 15,344 | T16 and T17 |
 | Top cells after routing | fewer than 26,213 | 26,213 | 22,729 | 23,649 | 23,993 | T16 and T17 |
