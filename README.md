@@ -28,7 +28,7 @@ Each release is named by its commit. The repository holds no tags.
 | 1.1 | `a02c322` | each of the top's 128 queue entries clocked through its own gate, in place of 2,688 hold muxes; fewer cells and less power, same function, ports and interface (run R6) |
 | 1.2 | `293fd4e` | the testbench and model only: a run at bin shift 3 through every queue entry, and a check in every run that no count meets a sweep write-back; one more mutant of the top caught, the design and its layout unchanged (run R7) |
 | 1.3 | `29675d9` | a read-and-clear alias of each of the 23 statistics counters, at its address plus 0x200, built as a functional ECO on the routed top of release 1.2; partition, ports, pins, outline, placement and clock tree unchanged (runs T17 and R10) |
-| 1.4 | see Status of release 1.4 | three faults of the top mended (reads that a short reset meets, a COMMIT loaded just before a window start, a sweep in a link reset), built as a functional ECO on the routed top of release 1.3; partition, ports, pins, outline and clock tree unchanged (run T18) |
+| 1.4 | `d4fed82` | three faults of the top mended (reads that a short reset meets, a COMMIT loaded just before a window start, a sweep in a link reset), built as a functional ECO on the routed top of release 1.3; partition, ports, pins, outline and clock tree unchanged (run T18) |
 
 Release 1.0 stays buildable from its commit: check out `72378a0` into a
 fresh folder, link `build/` to an empty folder, and run `make signoff`, then
@@ -40,7 +40,8 @@ rebuild of release 1.0 was not run again for this release.
 
 ## Status of release 1.4
 
-Release 1.4 mends three faults of the top's RTL. A core-domain or
+Release 1.4 is built from commit `d4fed82`, whose design, bench, flow and
+sign-off files later commits leave as they are. It mends three faults of the top's RTL. A core-domain or
 link-domain read that its domain's reset request meets now waits and is
 sent again, and ends with ERROR only when the request stays up for six
 hclk cycles (interface, section 3.1). A load replaces the pending copy only
@@ -77,7 +78,11 @@ link_reset runs, each of which fails on the release 1.3 RTL (`make
 repairs-bad`), and every run of the release 1.3 testbench passes on the
 repaired RTL and on the ECO netlists. The record of the ECO is
 [runs/dtp_top_1_4.rst](runs/dtp_top_1_4.rst). No release run from a clean
-checkout has finished for release 1.4 (Sign-off runs made by make signoff).
+checkout has finished for release 1.4. The release run R11 of `d4fed82`
+rebuilt all four levels to GDS in 55 minutes, byte for byte as T18, and its
+sign-off runs were still going when this was written (Sign-off runs made by
+make signoff). The kit's stricter antenna deck passes on T18's GDS (worst
+214.9), and its density rules miss the same 13 rules as on T17.
 
 The channel between the partition rows is 41.58 um wide, 1.58 um over the
 requirements' limit of 40 um for a plain channel, because the floorplan of
