@@ -32,7 +32,7 @@ R7    293fd4e  Q10, T16          1 h 39 min  SIGNOFF PASS, 30  SIGNOFF PASS, 31 
 R8    7df6ddf  Q10, T16, T17     not taken   SIGNOFF PASS, 30  SIGNOFF PASS, 31  SIGNOFF FAIL, 18
 R9    379ceb0  Q10, T16          stopped     no verdict        no verdict        no verdict
 R10   29675d9  Q10, T16, T17     4 h 47 min  SIGNOFF PASS, 30  SIGNOFF PASS, 31  SIGNOFF PASS, 32
-R11   d4fed82  Q10, T16, T17,    running     see below         see below         see below
+R11   d4fed82  Q10, T16, T17,    not ended   SIGNOFF PASS, 30  SIGNOFF PASS, 31  SIGNOFF PASS, 32
                T18
 ====  =======  ================  ==========  ================  ================  =====================
 
@@ -395,5 +395,10 @@ the release 1.4 ECO, ``dtp_top_1_4``, on the counter clear top. It was
 started at 19:18 and built all four databases to GDS by 20:13. Its final
 DEF, netlist and database of ``dtp_top_1_4``, the final DEF of the other
 three levels and the resynthesized netlist are byte-identical to those of
-T18. Its sign-off runs and checks had not ended when this table was last
-written, so none of its verdicts is recorded here yet.
+T18. The sign-off command then passed every level: ``dtp_quad`` (30
+checks), ``dtp_top`` (31), ``dtp_top_counter_clear`` (32) and
+``dtp_top_1_4`` (32, with setup +0.227 ns, hold +0.073 ns, 28 of 30 and 19
+of 20 mutants and the record check against T18's row), the last at 21:14.
+The table's ECO column gives the counter clear level. The project's checks
+of ``make signoff`` were still running when this was written, so the run's
+last line and wall time are not recorded.

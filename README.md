@@ -78,10 +78,12 @@ link_reset runs, each of which fails on the release 1.3 RTL (`make
 repairs-bad`), and every run of the release 1.3 testbench passes on the
 repaired RTL and on the ECO netlists. The record of the ECO is
 [runs/dtp_top_1_4.rst](runs/dtp_top_1_4.rst). No release run from a clean
-checkout has finished for release 1.4. The release run R11 of `d4fed82`
-rebuilt all four levels to GDS in 55 minutes, byte for byte as T18, and its
-sign-off runs were still going when this was written (Sign-off runs made by
-make signoff). The kit's stricter antenna deck passes on T18's GDS (worst
+checkout has ended for release 1.4. The release run R11 of `d4fed82`
+rebuilt all four levels to GDS in 55 minutes, byte for byte as T18, and
+gave SIGNOFF PASS for `dtp_quad` (30 checks), `dtp_top` (31),
+`dtp_top_counter_clear` (32) and `dtp_top_1_4` (32). Its project checks
+were still running when this was written, so its last line is not recorded
+(Sign-off runs made by make signoff). The kit's stricter antenna deck passes on T18's GDS (worst
 214.9), and its density rules miss the same 13 rules as on T17.
 
 The channel between the partition rows is 41.58 um wide, 1.58 um over the
@@ -246,7 +248,7 @@ project check is named.
 | Partition cells | about 13,000 | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | 4,461 synthesized, 8,181 after routing | Q10 |
 | Top cells | about 12,000, planned size corrected to 14,552 | 17,364 synthesized | 14,552 synthesized | 15,256 synthesized | 15,344 synthesized | T16 and T17 |
 | Hand-off interface | equal to release 1.0 | - | equal, 2,447 rows | equal, 2,447 rows (R10, commit 29675d9) | equal, 2,447 rows (T18, handoff-set) | R6, R7, R10 and T18, handoff-interface |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | PASS at all three levels in one `make signoff` (R10) and at the release bars | PASS at all four levels in one build folder (T18); release run not yet made | Q10, T16 and T17, release runs R4, R6, R7 and R10 |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | PASS at both levels | PASS at all three levels in one `make signoff` (R10) and at the release bars | PASS at all four levels in one build folder (T18) and in the release run R11 of `d4fed82`, whose project checks had not ended | Q10, T16 and T17, release runs R4, R6, R7 and R10 |
 
 Power is taken at the typical corner on the workload run's activity, with
 each partition counted at the 20.0 mW of its own run. The top's own logic
